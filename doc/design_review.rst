@@ -1,0 +1,161 @@
+=======================
+Moab-PBUF design review
+=======================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it, and each fault was kept only with a case that
+shows it (R1 to R12). A second reading of the plan found three more cases
+(S1 to S3). Each fix below is now part of the design specification or the
+interface specification. The last column names the testbench run, layout
+check or script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset leaves the link words as they were. A read of an old
+       address then finds valid set, returns stale data without an error and
+       frees a slot that is later handed out a second time. Random link
+       words after power-up, scan or MBIST do the same.
+     - serious
+     - Every core reset sweeps all 128 link words of every bank (valid
+       cleared, free list 0 to 127), and the readies stay low until the
+       sweep and the first refills are done.
+     - resets (addresses from before a mid-traffic reset and never-written
+       slots read back, from a random start state)
+   * - R2
+     - A refill pop's prefetch and a read's push on the same bank write the
+       next register on one edge. If the prefetch wins, a slot drops out of
+       the free list and the count later hands out a live slot.
+     - serious
+     - A push overrides and cancels a prefetch of the same bank still in
+       flight.
+     - resets (directed refill pop landing on a push, no address given out
+       twice)
+   * - R3
+     - ``rst_n`` falls in mid-cycle while both valids and the registered
+       readies are high. The neighbour counts a transfer at the next edge
+       that the reset drops, and each later address pairs with the wrong
+       cell.
+     - serious
+     - The readies are gated by the core reset synchronizer's
+       asynchronously asserting output and by ``test_mode`` and
+       ``mbist_en``. The interface bounds the window and states what a core
+       reset discards.
+     - reset_phase
+   * - R4
+     - A core reset shorter than the register crossing's handshake clears
+       the acknowledge in mid-transfer. After release the core reloads the
+       held data while the register side captures it, and a read returns a
+       mix of two values.
+     - serious
+     - The core reset's minimum length covers four ``reg_clk`` periods plus
+       the synchronizers.
+     - resets (minimum-length core reset started in each ``reg_clk`` cycle
+       of a register read)
+   * - R5
+     - Chain 35 runs on ``reg_clk``, and after shift the crossing's request
+       flop may be set. A core reset alone then lets the core perform a
+       random register write that nobody asked for.
+     - serious
+     - Both resets must follow scan, in the order that S3 fixes. A core
+       reset alone suffices only after MBIST.
+     - scan shift simulation (ends with both resets and reads the reset
+       values back)
+   * - R6
+     - With 5 um side margins the rows of the 2,048 lane port buffers are
+       too short for taps, and the buffers break the tap distance. Moving
+       them into the spine needs more tracks than the bands have.
+     - serious
+     - 20 um west and east margins with tap rows. The top becomes about
+       640 x 457 um.
+     - floorplan check (margins), sign-off placement check (taps)
+   * - R7
+     - The partition's IR run fed along its whole M6 pins counts no drop on
+       M6, about 0.8% with same-rail M7 straps 50 um apart and more than the
+       partition's 0.6%. Adjacent placements also get five or four bumps of
+       a rail.
+     - serious
+     - The partition's run is fed at the M7/M6 crossings, same-rail M7
+       straps are at most 10 um apart, and the top's drop is reported for
+       each placement and rail.
+     - IR runs (partition with crossing sources, top for each placement and
+       rail at 1.25 times peak)
+   * - R8
+     - Two older reads that wait for busy banks become issuable in the same
+       cycle as a younger read to an idle bank. Oldest-first issue delays
+       the younger one to 15 cycles.
+     - minor
+     - The latency limit applies to a read whose bank is idle and which has
+       no older issuable entry. The interface defines the count and the
+       condition from the ports.
+     - latency
+   * - R9
+     - After a reset, or with a full buffer, the slot caches are empty, and
+       a write waits for an eligible bank. No fixed address latency exists.
+     - minor
+     - ``wr_addr`` is marked by ``wr_addr_valid``, in acceptance order, with
+       a minimum latency and no maximum.
+     - workload, errors (the scoreboard checks order, not delay)
+   * - R10
+     - A mirrored 150 um partition cannot put both M4 and M6 edge pins on
+       the top's tracks. M4 needs an origin of 0.024 modulo 0.048 um and M6
+       one of 0.048 modulo 0.064 um.
+     - minor
+     - West and east edge pins on M4 only, and the north row placed on the
+       M4 track phase.
+     - floorplan check (pin layers and sides), sign-off routing check
+   * - R11
+     - Synthesis cannot choose the partition outline, because only whole
+       bump pitches keep the straps alike. At 150 x 150 um the estimate
+       gives about 43.5% against the planned 47%.
+     - minor
+     - The outline is fixed at 150 x 150 um, the nearest to 47% on the
+       grid, and the measured utilization is reported against 47%.
+     - floorplan check (utilization)
+   * - R12
+     - On a stock tree the partitions' flops can be clocked about 85 ps
+       after the top's. The spine-to-partition paths, about 45 ps at FF,
+       then miss hold by about 50 ps on about 2,400 bits.
+     - minor
+     - The top's tree reaches each partition's ``clk`` pin early by the
+       partition's insertion delay from its timing view, and all flops share
+       one arrival target, which the clock notes record.
+     - flat timing script at FF, clock notes
+   * - S1
+     - Port delays had no stated clock reference. With a 300 ps arrival
+       target and budgets counted from the ``clk`` pin, a 700 ps ``pt_in``
+       path passes sign-off and fails by 180 ps once the neighbours are
+       balanced to the target. Outputs lose the same 300 ps.
+     - serious
+     - Port delays count from a reference clock whose latency is the
+       recorded arrival target, per corner and mode. The constraints, the
+       timing views and the integration notes use it.
+     - sign-off port budgets (mean arrival at the port registers), flat
+       timing script
+   * - S2
+     - MBIST finishes, the tester pulses ``rst_n`` and then lowers
+       ``mbist_en``. The sweep's link writes are lost behind the MBIST
+       muxes, the readies rise over March data, and a bank hands out one
+       slot twice.
+     - serious
+     - The sweep and refill logic are held at their start while
+       ``mbist_en`` or ``test_mode`` is high. An MBIST started with the core
+       out of reset keeps the readies low until the next core reset.
+     - review_cases (core reset while ``mbist_en`` is high), mbist
+   * - S3
+     - After scan the register side holds a random pending write. If
+       ``rst_n`` is released before ``reg_rst_n`` clears it, the fresh core
+       performs the write and a core register keeps the random value.
+     - serious
+     - ``reg_rst_n`` gets a minimum length, and ``rst_n`` is released only
+       after ``reg_rst_n`` has been low across two rising ``reg_clk`` edges,
+       with both clocks running.
+     - review_cases (random register-domain start, required sequence,
+       read-back of reset values), scan shift simulation

@@ -1,0 +1,49 @@
+include = "signoff/moab_pbuf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/moab_pbuf/synth.v"
+def = "build/moab_pbuf/results/asap7/moab_pbuf/base/6_final.def"
+gds = "build/moab_pbuf/results/asap7/moab_pbuf/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/moab_pbuf/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/moab_pbuf/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/moab_pbuf/mbist.sdc"]
+
+# HARDENED PARTITION AND MEMORIES
+[[macro]]
+name = "pbuf_partition"
+lef = "build/pbuf_partition/views/pbuf_partition.lef"
+gds = "build/pbuf_partition/results/asap7/pbuf_partition/base/6_final.gds"
+lib = { slow = "build/pbuf_partition/views/pbuf_partition_ss.lib", typical = "build/pbuf_partition/views/pbuf_partition_tt.lib", fast = "build/pbuf_partition/views/pbuf_partition_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins, released through the reset synchronizers"
