@@ -1,0 +1,6 @@
+set clk_period 1000
+
+# Traffic runs with scan, test mode and MBIST all off.
+set_case_analysis 0 [get_ports {scan_en test_mode mbist_en}]
+
+source [file join [file dirname [info script]] common.sdc]
