@@ -1,0 +1,144 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+TOOL_THREADS ?= 4
+BUILD ?= build
+
+.PHONY: synth eqcheck sim layout tool-versions FORCE
+FORCE:
+
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
+
+# CONTENT STAMPS
+# $(call stamp,FILE,TOOL,WORDS,FILES) writes the tool's version, the words and a hash of each file into FILE,
+# and replaces FILE only when that text changes. A stage that depends on its stamp is redone when the content
+# of its inputs changes, never for a date alone. A missing input stops make here.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ $(2) --version; printf '%s\n' $(3); sha256sum $(4); } > $(1).new || { rm -f $(1).new; exit 1; }
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Stamps and stage results are kept between runs, also where a pattern rule made them.
+.NOTINTERMEDIATE: $(BUILD)/synth/%/inputs.sha256 $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/eq/inputs.sha256 \
+    $(BUILD)/synth/%/eq/passed $(BUILD)/%/layout.inputs.sha256 $(BUILD)/%/layout.done
+
+# the design's files, from designs/LEVEL.json or, for the top, design.json
+design_json = $(if $(wildcard designs/$(1).json),designs/$(1).json,design.json)
+json_words = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+
+# LIBRARIES
+# Synthesis runs at SS. The first threshold gives the flops, clock gates and ties.
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= R L
+first_vt = $(firstword $(SYNTH_VT))
+SYNTH_CELL_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(first_vt)VT_SS_nldm_220123.lib \
+    $(foreach vt,$(SYNTH_VT),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+SRAM_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+
+# SYNTHESIS
+# The top takes the partition as a black box, timed by its Liberty view once PARTITION_LIB names one.
+PARTITION_LIB ?=
+SYNTH_CLOCKS_pbuf_partition = clk
+SYNTH_CLOCKS_moab_pbuf = clk reg_clk
+SYNTH_BLACKBOX_moab_pbuf = pbuf_partition
+SYNTH_MACRO_LIBS_moab_pbuf = $(PARTITION_LIB)
+SYNTH_EFFORT ?= medium
+
+synth_rtl = $(call json_words,$(call design_json,$(1)),d["files"])
+synth_libs = $(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(SYNTH_MACRO_LIBS_$(1))
+synth_args = TOP=$(1) SDC=constraints/$(1)/flow.sdc 'CLOCKS=$(SYNTH_CLOCKS_$(1))' \
+    'BLACKBOX=$(SYNTH_BLACKBOX_$(1))' EFFORT=$(SYNTH_EFFORT) THREADS=$(TOOL_THREADS) \
+    'TIE_HIGH=TIEHIx1_ASAP7_75t_$(first_vt) H' 'TIE_LOW=TIELOx1_ASAP7_75t_$(first_vt) L' \
+    'RTL=$(call synth_rtl,$(1))' 'LIBS=$(call synth_libs,$(1))'
+
+synth: synth-pbuf_partition synth-moab_pbuf
+synth-%: $(BUILD)/synth/%/synth.v ;
+
+$(BUILD)/synth/%/inputs.sha256: FORCE
+	$(call stamp,$@,$(GATESYN),$(call synth_args,$*),$(call synth_rtl,$*) constraints/$*/*.sdc \
+	    /opt/signoff/sdc.tcl tools/synth.tcl tools/eqcheck.yaml $(call synth_libs,$*))
+
+$(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
+	rm -f $@
+	@echo "synthesis of $* in $(@D)"
+	@$(GATESYN) tools/synth.tcl $(call synth_args,$*) OUT=$(@D) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/cells.txt
+
+# EQUIVALENCE
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs in eq/.
+eqcheck: eqcheck-pbuf_partition eqcheck-moab_pbuf
+eqcheck-%: $(BUILD)/synth/%/eq/passed ;
+
+$(BUILD)/synth/%/eq/inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
+	$(call stamp,$@,$(EQCHECK),eqcheck $*,$(BUILD)/synth/$*/eqcheck.yaml $(BUILD)/synth/$*/eq/synth.v \
+	    $(BUILD)/synth/$*/eq/ref.v $(BUILD)/synth/$*/eq/stages/hints.lec)
+
+$(BUILD)/synth/%/eq/passed: $(BUILD)/synth/%/eq/inputs.sha256
+	rm -f $@
+	cd $(realpath $(BUILD)/synth/$*) && $(EQCHECK) --config eqcheck.yaml > eq/eqcheck.out 2>&1 \
+	    || { tail -n 5 eq/eqcheck.out; exit 1; }
+	@grep -h "Verdict" $(@D)/eqcheck.out
+	touch $@
+
+# SIMULATION
+# Every run of the bench in design.json, in the simulator, each passing only on a last line of BENCH PASS.
+# Kit cells that the RTL instantiates, such as the clock gate, take their models from tb/models.
+SIM_SEED ?= 1
+bench_files = $(call json_words,design.json,d["files"] + d["bench"]["files"])
+SIM_MODELS ?= $(filter-out $(bench_files),$(wildcard tb/models/*.sv))
+sim_files = $(SIM_MODELS) $(bench_files)
+sim_runs = $(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]'
+
+sim: $(BUILD)/sim/passed
+
+$(BUILD)/sim/inputs.sha256: FORCE
+	$(call stamp,$@,$(POPPY),sim $(SIM_SEED),design.json $(sim_files))
+
+$(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
+	rm -f $@
+	@$(sim_runs) | { failed=0; number=0; while IFS= read -r run; do \
+	    number=$$((number + 1)); log=$(@D)/run$$number.log; \
+	    $(POPPY) sim $(sim_files) --top $(call json_words,design.json,[d["bench"]["top"]]) \
+	        --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) $$run > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && ! grep -q "BENCH FAIL" $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	    done; [ $$number -gt 0 ] && exit $$failed; echo "no bench runs"; exit 1; }
+	touch $@
+
+# LAYOUT
+# OpenROAD-flow-scripts with the router in place of openroad, from the synthesized netlist. It is called only
+# when the netlist, the flow settings or the constraints change, and then it redoes every stage.
+LAYOUT_TARGET ?= finish
+layout_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+    WORK_HOME=$(abspath $(BUILD)/$(1)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(TOOL_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v)
+
+layout: layout-pbuf_partition layout-moab_pbuf
+layout-%: $(BUILD)/%/layout.done ;
+
+# The top is laid out with the partition's views.
+$(BUILD)/moab_pbuf/layout.inputs.sha256: $(BUILD)/pbuf_partition/layout.done
+LAYOUT_INPUTS_moab_pbuf = $(wildcard $(BUILD)/pbuf_partition/views/*)
+
+$(BUILD)/%/layout.inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
+	$(call stamp,$@,$(LAYPNR),layout $* $(LAYOUT_TARGET),$(BUILD)/synth/$*/synth.v \
+	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl \
+	    $(LAYOUT_INPUTS_$*))
+
+$(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
+	rm -f $@
+	$(call layout_flow,$*) $(LAYOUT_TARGET)
+	touch $@
