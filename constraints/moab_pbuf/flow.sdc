@@ -1,12 +1,9 @@
 set clk_period 1000
 
-# Layout builds one netlist for every mode. scan_en and test_mode stay free so that the shift paths and the
-# reset bypass are repaired too.
-# mbist_en is a constant in every mode, and 0 here as in traffic.
-set_case_analysis 0 [get_ports mbist_en]
+# Layout builds one netlist for every mode. scan_en stays free so that the shift paths get hold repair.
+# mbist_en and test_mode are constants in every sign-off mode, and 0 here as in traffic. A free test_mode would
+# leave 70 ps from its port to the ready outputs through the reset bypass, a path that no mode has. The bypass
+# itself is timed at sign-off in scan_shift.
+set_case_analysis 0 [get_ports {mbist_en test_mode}]
 
 source [file join [file dirname [info script]] common.sdc]
-
-# test_mode is constant in every mode. It stays free here so that both inputs of the reset bypass are timed.
-# Its own paths never switch in operation and are false, which spares the ready outputs a 70 ps path from it.
-set_false_path -from [get_ports test_mode]
