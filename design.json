@@ -63,7 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2"
+      "+test=latency +seed=2",
+      "+test=errors +seed=3",
+      "+test=full +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_transfer +seed=7",
+      "+test=registers +seed=8",
+      "+test=mbist +seed=9",
+      "+test=mbist_fault +seed=10 +stuck_bit_256x64=17",
+      "+test=mbist_fault +seed=11 +stuck_bit_128x64=63",
+      "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

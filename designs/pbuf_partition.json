@@ -2,8 +2,6 @@
   "top": "pbuf_partition",
   "files": [
     "rtl/pbuf_pkg.sv",
-    "rtl/pbuf_sync.sv",
-    "rtl/pbuf_reset_sync.sv",
     "rtl/pbuf_clock_gate.sv",
     "rtl/pbuf_sram_256x64.sv",
     "rtl/pbuf_sram_128x64.sv",
@@ -32,7 +30,6 @@
     "files": [
       "rtl/pbuf_sync.sv",
       "rtl/pbuf_reset_sync.sv",
-      "rtl/pbuf_clock_gate.sv",
       "rtl/pbuf_lfsr.sv",
       "rtl/pbuf_write_input.sv",
       "rtl/pbuf_read_window.sv",
@@ -54,7 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2"
+      "+test=latency +seed=2",
+      "+test=errors +seed=3",
+      "+test=full +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_transfer +seed=7",
+      "+test=registers +seed=8",
+      "+test=mbist +seed=9",
+      "+test=mbist_fault +seed=10 +stuck_bit_256x64=17",
+      "+test=mbist_fault +seed=11 +stuck_bit_128x64=63",
+      "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part_0"
