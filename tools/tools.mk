@@ -1,4 +1,6 @@
 # TOOLS
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
@@ -122,8 +124,10 @@ $(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
 # OpenROAD-flow-scripts with the router in place of openroad, from the synthesized netlist. It is called only
 # when the netlist, the flow settings or the constraints change, and then it redoes every stage.
 LAYOUT_TARGET ?= finish
+# The placer's result depends on its thread count, so the count is fixed.
+LAYOUT_THREADS ?= 6
 layout_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-    WORK_HOME=$(abspath $(BUILD)/$(1)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(TOOL_THREADS) \
+    WORK_HOME=$(abspath $(BUILD)/$(1)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(LAYOUT_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v)
 
 layout: layout-pbuf_partition layout-moab_pbuf
@@ -142,3 +146,57 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
 	rm -f $@
 	$(call layout_flow,$*) $(LAYOUT_TARGET)
 	touch $@
+
+# EQUIVALENCE OF A LAYOUT NETLIST
+# The netlist of a layout stage against the RTL, in functional mode: scan_en is held at 0, and the scan
+# outputs, which the RTL ties low, are taken off both designs.
+EQ_STAGE ?= 3_place
+layout_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+ALL_VT_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(first_vt)VT_SS_nldm_220123.lib \
+    $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+comma := ,
+
+eqcheck-layout-%: $(BUILD)/synth/%/synth.v
+	rm -rf $(BUILD)/eq_layout/$* && mkdir -p $(BUILD)/eq_layout/$*/eq
+	cp -r $(BUILD)/synth/$*/eq/stages $(BUILD)/eq_layout/$*/eq/
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER*} %s\n' \
+	    $(abspath $(call layout_results,$*)/$(EQ_STAGE).odb) $(abspath $(BUILD)/eq_layout/$*/layout.v) \
+	    > $(BUILD)/eq_layout/$*/write_netlist.tcl
+	$(LAYPNR) -exit $(BUILD)/eq_layout/$*/write_netlist.tcl > $(BUILD)/eq_layout/$*/write_netlist.log 2>&1
+	$(PYTHON) scripts/netlist_without_port.py $* scan_out $(BUILD)/eq_layout/$*/layout.v $(BUILD)/eq_layout/$*/eq/layout.v
+	$(GATESYN) ref --top $* --lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(first_vt)VT_SS_nldm_220123.lib \
+	    $(foreach lib,$(SRAM_LIBS) $(SYNTH_MACRO_LIBS_$*),--lib $(lib)) $(foreach box,$(SYNTH_BLACKBOX_$*),--blackbox $(box)) \
+	    --remove-port scan_out -o $(BUILD)/eq_layout/$*/eq/ref.v $(call synth_rtl,$*) > $(BUILD)/eq_layout/$*/ref.log 2>&1
+	sed -e 's#eq/synth.v#eq/layout.v#' \
+	    -e 's#^liberty_files: .*#liberty_files: [$(subst $() ,$(comma) ,$(strip $(ALL_VT_LIBS) $(SRAM_LIBS) $(SYNTH_MACRO_LIBS_$*)))]#' \
+	    $(BUILD)/synth/$*/eqcheck.yaml > $(BUILD)/eq_layout/$*/eqcheck.yaml
+	echo 'constants: {scan_en: 0}' >> $(BUILD)/eq_layout/$*/eqcheck.yaml
+	cd "$$(realpath $(BUILD)/eq_layout/$*)" && $(EQCHECK) --config eqcheck.yaml > eq/eqcheck.out 2>&1 \
+	    || { tail -n 5 eq/eqcheck.out; exit 1; }
+	@grep -h "Verdict" $(BUILD)/eq_layout/$*/eq/eqcheck.out
+
+# LAYOUT CHECKS
+# The project's own checks of a layout stage, run in the flow's environment by the router.
+CHECK_STAGE ?= 3_place
+check-stage-%:
+	$(call layout_flow,$*) CHECK_STAGE=$(CHECK_STAGE) run RUN_SCRIPT=$(abspath scripts/check_flow_stage.tcl)
+
+check-placement-pbuf_partition:
+	$(call layout_flow,pbuf_partition) run RUN_SCRIPT=$(abspath scripts/check_partition_placement.tcl)
+
+# A stage as DEF, which the sign-off command reads.
+def-%:
+	printf 'read_db %s\nwrite_def %s\n' $(abspath $(call layout_results,$*)/$(CHECK_STAGE).odb) \
+	    $(abspath $(call layout_results,$*)/$(CHECK_STAGE).def) > $(BUILD)/$*/write_def.tcl
+	$(LAYPNR) -exit $(BUILD)/$*/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1 || { tail -n 5 $(BUILD)/$*/write_def.log; exit 1; }
+
+# The failing cases of the project's own checks, each of which must see its check fail.
+cases:
+	@failed=0; for case in tests/cases/*/run.sh; do \
+	    if FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(shell command -v $(LAYPNR)) WORK_HOME=$(abspath $(BUILD)/pbuf_partition) \
+	        sh $$case > $(BUILD)/$$(basename $$(dirname $$case)).case.log 2>&1; \
+	    then echo "pass $$case"; else echo "FAIL $$case"; tail -n 5 $(BUILD)/$$(basename $$(dirname $$case)).case.log; failed=1; fi; \
+	    done; exit $$failed
