@@ -1,4 +1,4 @@
-include = "signoff/moab_pbuf.limits.toml"
+include = ["signoff/moab_pbuf.limits.toml", "signoff/moab_pbuf.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -47,3 +47,9 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, released through the reset synchronizers"
+
+# POWER
+[power]
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
