@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in ``func`` mode with derates and uncertainty in, from
+the flow's own timer unless the row says sign-off. Hold is the worst hold slack. Overflow is the global
+router's estimate in tracks. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s01
+     - both
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,276 / n/a
+     - :doc:`s01_first_synthesis`
+   * - p01
+     - pbuf_partition
+     - placement, no fences
+     - -46.2 (global), -27.0 (repaired)
+     - n/a
+     - n/a
+     - 1,010 on 904 edges
+     - n/a
+     - n/a
+     - :doc:`p01_p02_bank_fences`
+   * - p02
+     - pbuf_partition
+     - placement, bank fences
+     - -24.7 (global), +19.6 (repaired)
+     - -24.7 (global), 0 (repaired)
+     - +17.5
+     - 21 on 21 edges
+     - n/a
+     - 8,886 with macros (41%)
+     - :doc:`p01_p02_bank_fences`
