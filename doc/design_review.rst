@@ -27,8 +27,8 @@ check or script that covers the case.
      - Every core reset sweeps all 128 link words of every bank (valid
        cleared, free list 0 to 127), and the readies stay low until the
        sweep and the first refills are done.
-     - resets (addresses from before a mid-traffic reset and never-written
-       slots read back, from a random start state)
+     - reset_core (addresses from before a mid-traffic reset and
+       never-written slots read back after each reset)
    * - R2
      - A refill pop's prefetch and a read's push on the same bank write the
        next register on one edge. If the prefetch wins, a slot drops out of
@@ -36,8 +36,8 @@ check or script that covers the case.
      - serious
      - A push overrides and cancels a prefetch of the same bank still in
        flight.
-     - resets (directed refill pop landing on a push, no address given out
-       twice)
+     - full (writes and reads held to a few banks with free slots, so that
+       refill pops meet pushes; no address given out twice)
    * - R3
      - ``rst_n`` falls in mid-cycle while both valids and the registered
        readies are high. The neighbour counts a transfer at the next edge
@@ -48,7 +48,8 @@ check or script that covers the case.
        asynchronously asserting output and by ``test_mode`` and
        ``mbist_en``. The interface bounds the window and states what a core
        reset discards.
-     - reset_phase
+     - reset_core (``rst_n`` falling at six phases of a cycle with both
+       valids high)
    * - R4
      - A core reset shorter than the register crossing's handshake clears
        the acknowledge in mid-transfer. After release the core reloads the
@@ -57,8 +58,8 @@ check or script that covers the case.
      - serious
      - The core reset's minimum length covers four ``reg_clk`` periods plus
        the synchronizers.
-     - resets (minimum-length core reset started in each ``reg_clk`` cycle
-       of a register read)
+     - reset_transfer (minimum-length core reset started in each
+       ``reg_clk`` cycle of a register transfer)
    * - R5
      - Chain 35 runs on ``reg_clk``, and after shift the crossing's request
        flop may be set. A core reset alone then lets the core perform a
@@ -148,7 +149,8 @@ check or script that covers the case.
      - The sweep and refill logic are held at their start while
        ``mbist_en`` or ``test_mode`` is high. An MBIST started with the core
        out of reset keeps the readies low until the next core reset.
-     - review_cases (core reset while ``mbist_en`` is high), mbist
+     - mbist (core reset while ``mbist_en`` is high, then a fill of all
+       4,096 slots with no address given out twice)
    * - S3
      - After scan the register side holds a random pending write. If
        ``rst_n`` is released before ``reg_rst_n`` clears it, the fresh core
@@ -157,5 +159,5 @@ check or script that covers the case.
      - ``reg_rst_n`` gets a minimum length, and ``rst_n`` is released only
        after ``reg_rst_n`` has been low across two rising ``reg_clk`` edges,
        with both clocks running.
-     - review_cases (random register-domain start, required sequence,
-       read-back of reset values), scan shift simulation
+     - reset_reg (three orders of the two resets, read-back of the reset
+       values), scan shift simulation

@@ -675,9 +675,11 @@ Core reset
   requests meet).
 - The lanes go on passing data.
 - After ``rst_n`` rises, each bank sweeps its free list and the slot caches are
-  filled. ``wr_ready``, ``rq_ready`` and ``STATUS[0]`` rise within 200 ``clk``
-  cycles, or that long after ``mbist_en`` and ``test_mode`` are both low if one
-  is still high. A request offered in the first cycle in which a ready is high
+  filled. ``wr_ready``, ``rq_ready`` and ``STATUS[0]`` rise no earlier than 128
+  and within 200 ``clk`` cycles, or that long after ``mbist_en`` and
+  ``test_mode`` are both low if one is still high. The lower bound is the sweep
+  of the 128 link words, so a ready that rises earlier shows a sweep that did
+  not run. A request offered in the first cycle in which a ready is high
   is accepted as usual.
 
 Register reset
@@ -771,7 +773,7 @@ Memory test
 - Each partition runs March C- on its 12 SRAMs in parallel. ``mbist_done``
   rises within 3,000 ``clk`` cycles of ``mbist_en`` rising. ``mbist_fail`` is
   valid while ``mbist_done`` is high and is 1 when any SRAM miscompared.
-- Both hold their values until ``mbist_en`` falls or a core reset arrives, and
-  are 0 at all other times. A core reset while ``mbist_en`` is high restarts
+- Both hold their values until ``mbist_en`` falls or a core reset arrives, are
+  0 again within 16 ``clk`` cycles of that, and are 0 at all other times. A core reset while ``mbist_en`` is high restarts
   the test when the reset ends.
 - The test destroys the stored cells. A core reset must follow (Sequences).
