@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/moab_pbuf/config.mk",
     "sdc": [
-      "constraints/moab_pbuf/func.sdc"
+      "constraints/moab_pbuf/flow.sdc"
     ]
   },
   "goal": {

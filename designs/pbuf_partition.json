@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/pbuf_partition/config.mk",
     "sdc": [
-      "constraints/pbuf_partition/func.sdc"
+      "constraints/pbuf_partition/flow.sdc"
     ]
   },
   "goal": {
