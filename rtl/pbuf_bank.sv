@@ -35,9 +35,6 @@ module pbuf_bank
   input  logic                mbist_we,
   input  logic [SLOT_W:0]     mbist_addr,
   input  logic                mbist_data,
-  input  logic                mbist_check,
-  input  logic                mbist_link_check,
-  input  logic                mbist_expect,
   output logic [2:0]          mbist_mismatch
 );
 
@@ -89,6 +86,10 @@ module pbuf_bank
   logic [SLOT_W-1:0]   list_addr;
   logic [SLOT_W-1:0]   list_link;
 
+  /* verilator lint_off PROCASSINIT */
+  logic                reset_acted = 1'b0;  // for the checks only
+  /* verilator lint_on PROCASSINIT */
+
   // SEQUENCER
   // The top keeps a bank idle for four cycles after a command and never sends it a
   // write and a read together, so the phases of two commands never overlap.
@@ -132,6 +133,7 @@ module pbuf_bank
 
   pbuf_sram_256x64 u_data0 (
     .clk            (clk),
+    .rst_n          (rst_n),
     .ce             (data0_ce),
     .we             (data0_we),
     .addr           (data0_addr),
@@ -142,8 +144,6 @@ module pbuf_bank
     .mbist_we       (mbist_we),
     .mbist_addr     (mbist_addr),
     .mbist_data     (mbist_data),
-    .mbist_check    (mbist_check),
-    .mbist_expect   (mbist_expect),
     .mbist_mismatch (mbist_mismatch[0])
   );
 
@@ -155,6 +155,7 @@ module pbuf_bank
 
   pbuf_sram_256x64 u_data1 (
     .clk            (clk),
+    .rst_n          (rst_n),
     .ce             (data1_ce),
     .we             (data1_we),
     .addr           (data1_addr),
@@ -165,8 +166,6 @@ module pbuf_bank
     .mbist_we       (mbist_we),
     .mbist_addr     (mbist_addr),
     .mbist_data     (mbist_data),
-    .mbist_check    (mbist_check),
-    .mbist_expect   (mbist_expect),
     .mbist_mismatch (mbist_mismatch[1])
   );
 
@@ -183,6 +182,7 @@ module pbuf_bank
 
   pbuf_sram_128x64 u_link (
     .clk            (clk),
+    .rst_n          (rst_n),
     .ce             (link_ce),
     .we             (link_we),
     .addr           (link_addr),
@@ -193,8 +193,6 @@ module pbuf_bank
     .mbist_we       (mbist_we),
     .mbist_addr     (mbist_addr[SLOT_W-1:0]),
     .mbist_data     (mbist_data),
-    .mbist_check    (mbist_link_check),
-    .mbist_expect   (mbist_expect),
     .mbist_mismatch (mbist_mismatch[2])
   );
 
@@ -234,7 +232,16 @@ module pbuf_bank
   assign push = phase[2] & ~write_q & link_valid;
 
   // CHECKS
-  command_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  // The registered reset starts at any value in simulation, so the check waits
+  // until a reset has acted. Only the assertion reads the flag, and synthesis
+  // removes it as unused.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  command_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     here |-> !(write_here && read_here) && (phase[3:1] == '0));
 
   pbuf_free_list u_free_list (

@@ -12,9 +12,6 @@ module pbuf_mbist
   output logic                               mbist_we,
   output logic [SLOT_W:0]                    mbist_addr,     // data SRAM word; the link SRAMs take the low bits
   output logic                               mbist_data,     // write data, or the value a read expects
-  output logic                               mbist_check,
-  output logic                               mbist_link_check,
-  output logic                               mbist_expect,
   input  logic [3*BANKS_PER_PARTITION-1:0]   mbist_mismatch,
 
   // RESULT
@@ -77,16 +74,12 @@ module pbuf_mbist
       mbist_ce         <= 1'b0;
       mbist_link_ce    <= 1'b0;
       mbist_we         <= 1'b0;
-      mbist_check      <= 1'b0;
-      mbist_link_check <= 1'b0;
       mbist_done       <= 1'b0;
       mbist_fail       <= 1'b0;
     end else begin
       mbist_ce         <= (state == RUN);
       mbist_link_ce    <= (state == RUN) && !address[WORD_ADDR_W-1];
       mbist_we         <= !read_op;
-      mbist_check      <= mbist_ce && !mbist_we;
-      mbist_link_check <= mbist_link_ce && !mbist_we;
 
       case (state)
         IDLE: begin
@@ -129,9 +122,8 @@ module pbuf_mbist
 
   // OPERATION DATA
   always_ff @(posedge clk) begin
-    mbist_addr   <= address;
-    mbist_data   <= op_data;
-    mbist_expect <= mbist_data;
+    mbist_addr <= address;
+    mbist_data <= op_data;
   end
 
 endmodule

@@ -78,9 +78,6 @@ module pbuf_partition
   logic                             mbist_we;
   logic [SLOT_W:0]                  mbist_addr;
   logic                             mbist_data;
-  logic                             mbist_check;
-  logic                             mbist_link_check;
-  logic                             mbist_expect;
   logic [3*BANKS-1:0]               mbist_mismatch;
 
   // BOUNDARY INPUT REGISTERS
@@ -152,9 +149,6 @@ module pbuf_partition
       .mbist_we         (mbist_we),
       .mbist_addr       (mbist_addr),
       .mbist_data       (mbist_data),
-      .mbist_check      (mbist_check),
-      .mbist_link_check (mbist_link_check),
-      .mbist_expect     (mbist_expect),
       .mbist_mismatch   (mbist_mismatch[3*bank +: 3])
     );
   end
@@ -213,9 +207,6 @@ module pbuf_partition
     .mbist_we         (mbist_we),
     .mbist_addr       (mbist_addr),
     .mbist_data       (mbist_data),
-    .mbist_check      (mbist_check),
-    .mbist_link_check (mbist_link_check),
-    .mbist_expect     (mbist_expect),
     .mbist_mismatch   (mbist_mismatch),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail)

@@ -1,6 +1,7 @@
 // Cell data SRAM of a bank, with the self-test mux and compare in front of the macro.
 module pbuf_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
 
   // FUNCTIONAL PORT
   input  logic        ce,
@@ -15,8 +16,6 @@ module pbuf_sram_256x64 (
   input  logic        mbist_we,
   input  logic [7:0]  mbist_addr,
   input  logic        mbist_data,
-  input  logic        mbist_check,
-  input  logic        mbist_expect,
   output logic        mbist_mismatch
 );
 
@@ -24,6 +23,8 @@ module pbuf_sram_256x64 (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        mbist_check;
+  logic        mbist_expect;
 
   // SELF-TEST MUX
   assign macro_ce    = mbist_select ? mbist_ce : ce;
@@ -42,7 +43,19 @@ module pbuf_sram_256x64 (
 
   // COMPARE
   // Compared next to the macro, so only one bit per SRAM travels to the engine.
+  // Each SRAM registers its own read flag and expected value from the operation
+  // the engine drives, because one engine register fanned out to all twelve
+  // compares missed timing.
   always_ff @(posedge clk) begin
+    if (!rst_n || !mbist_select) begin
+      mbist_check <= 1'b0;
+    end else begin
+      mbist_check <= mbist_ce & ~mbist_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mbist_expect   <= mbist_data;
     mbist_mismatch <= mbist_check & (rdata != {64{mbist_expect}});
   end
 
