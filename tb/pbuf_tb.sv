@@ -232,6 +232,7 @@ module pbuf_tb;
   real                   reg_ack_time = 0.0;
   int                    reg_hold_max = 2;
   int                    transfer_reg_cycles = 0;
+  int                    ack_reg_cycles = 0;    // edges from the request sampled high to reg_ack high
 
   // REPORTING
   function automatic void fail(string message);
@@ -724,8 +725,9 @@ module pbuf_tb;
         return;
       end
     end
-    value        = reg_rdata;
-    reg_ack_time = $realtime;
+    value          = reg_rdata;
+    reg_ack_time   = $realtime;
+    ack_reg_cycles = transfer_reg_cycles;
     repeat ($urandom_range(reg_hold_max)) begin
       @(posedge reg_clk);
       transfer_reg_cycles++;
@@ -1334,6 +1336,8 @@ module pbuf_tb;
     logic [31:0] value;
     logic [31:0] written;
     bit          done;
+    int          usual;
+    int          edges;
     power_up();
     reg_write(SCRATCH_ADDRESS, random_word_with_ones());
     reg_write(SEED_ADDRESS, $urandom());
@@ -1367,6 +1371,42 @@ module pbuf_tb;
     end
     drain("register resets");
     check_registers(3'b001);
+
+    // A request raised during a register reset starts at the first reg_clk edge after the
+    // reset ends, the second edge after reg_rst_n rises, and then takes its usual time.
+    for (int step = 0; step < 4; step++) begin
+      reg_read(ID_ADDRESS, value);
+      usual = ack_reg_cycles;
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      reg_req   = 1'b0;
+      #(REG_RESET_NS);
+      @(negedge reg_clk);
+      reg_we    = 1'b0;
+      reg_addr  = (step % 2) ? SEED_ADDRESS : ID_ADDRESS;
+      reg_req   = 1'b1;
+      #(0.2 + 0.3 * $urandom_range(12));
+      reg_rst_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge reg_clk);
+        edges++;
+      end while (reg_ack !== 1'b1 && edges <= 2 + usual + REG_ACK_LIMIT);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack %0d reg_clk edges after the register reset ended", edges - 2));
+      end else if (edges < 2 + usual) begin
+        fail($sformatf("reg_ack %0d edges after reg_rst_n rose; the reset ends at the second and an access takes %0d",
+                       edges, usual));
+      end else if (reg_rdata !== model.register_value(reg_addr, 3'b001)) begin
+        fail($sformatf("register 0x%04h read 0x%08h after a register reset, expected 0x%08h", reg_addr, reg_rdata,
+                       model.register_value(reg_addr, 3'b001)));
+      end
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      do begin
+        @(posedge reg_clk);
+      end while (reg_ack !== 1'b0);
+    end
 
     // both together in mid-traffic; the access starts as soon as reg_rst_n ends
     traffic(200, 100, 100);
@@ -1514,6 +1554,37 @@ module pbuf_tb;
     banks = recorded_banks;
   endtask
 
+  // Single writes, each offered after the banks have gone idle, go to the start bank of their cycle.
+  task automatic spaced_banks(input logic [15:0] seed_value, input int count, output int banks [$]);
+    drain("before spaced writes");
+    reg_write(SEED_ADDRESS, {16'd0, seed_value});
+    recorded_banks.delete();
+    recording_banks = 1'b1;
+    wr_rate = 100;
+    for (int index = 0; index < count; index++) begin
+      wr_offer = 1'b1;
+      wait (wr_fired);
+      wr_offer = 1'b0;
+      cycles($urandom_range(6, 12));
+    end
+    drain("spaced writes");
+    recording_banks = 1'b0;
+    banks = recorded_banks;
+  endtask
+
+  function automatic int distinct_banks(input int banks [$]);
+    bit seen [BANK_CODES];
+    int count;
+    count = 0;
+    foreach (banks[index]) begin
+      if (!seen[banks[index]]) begin
+        seen[banks[index]] = 1'b1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic run_registers();
     logic [15:0] unmapped [12] = '{16'h001C, 16'h0020, 16'h0040, 16'h0108, 16'h1000, 16'h8000, 16'hFFFC,
                                    16'h0001, 16'h0006, 16'h000B, 16'h000E, 16'h0017};
@@ -1601,6 +1672,13 @@ module pbuf_tb;
     seeded_banks(other_seed, again);
     if (again != other) begin
       fail($sformatf("LFSR_SEED=0x%04h gave two different bank sequences", other_seed));
+    end
+
+    // All ones is a legal seed and the lock-up state of the inverted feedback form, so the
+    // start bank must still move and spaced writes spread over the banks.
+    spaced_banks(16'hFFFF, 32, other);
+    if (distinct_banks(other) < 8) begin
+      fail($sformatf("32 spaced writes after LFSR_SEED=0xFFFF went to only %0d banks", distinct_banks(other)));
     end
     reg_hold_max = 2;
     check_registers(3'b001);

@@ -11,14 +11,29 @@ module fakeram7_128x64 (
   logic [63:0] memory [128];
   logic [63:0] stuck_mask;
   int          stuck_bit;
+  string       stuck_scope;
 
   // FAULT INJECTION
   // +stuck_bit_128x64=N (N from 0 to 63) holds bit N of word 0 at 1 in every instance of
-  // this model, so that the self-test has a fault to find.
+  // this model, so that the self-test has a fault to find. With +stuck_scope=TEXT only the
+  // instances whose path contains TEXT have the fault, so that a single failing memory must
+  // reach mbist_fail on its own.
+  function automatic bit in_scope(string path, string text);
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     stuck_mask = '0;
     if ($value$plusargs("stuck_bit_128x64=%d", stuck_bit)) begin
-      if (stuck_bit >= 0 && stuck_bit < 64) begin
+      if (!$value$plusargs("stuck_scope=%s", stuck_scope)) begin
+        stuck_scope = "";
+      end
+      if (stuck_bit >= 0 && stuck_bit < 64 && in_scope($sformatf("%m"), stuck_scope)) begin
         stuck_mask[stuck_bit] = 1'b1;
       end
     end

@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+# Cells that pass a chain on from A to Y, and those that invert it
+PASS_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")
+INVERTING = re.compile(r"^INV")
+SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
+
+
+class NetlistError(Exception):
+    pass
+
+
+# NETLIST READER
+# Reads the structural Verilog that the layout writes: ports, wires, assigns and cell instances.
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.widths = {}
+        self.instances = []   # (cell, name, {pin: [bit nets, most significant first]})
+        self.aliases = []     # (left bit, right bit)
+
+
+def tokens_of(text):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    return TOKEN.findall(text)
+
+
+def read_modules(path):
+    words = tokens_of(pathlib.Path(path).read_text())
+    modules = {}
+    position = 0
+
+    def statement():
+        nonlocal position
+        start = position
+        while words[position] != ";":
+            position += 1
+            if position == len(words):
+                raise NetlistError(f"{path} ends inside a statement")
+        position += 1
+        return words[start:position - 1]
+
+    while position < len(words):
+        if words[position] != "module":
+            position += 1
+            continue
+        module = Module(words[position + 1])
+        position += 2
+        statement()
+        while words[position] != "endmodule":
+            body = statement()
+            keyword = body[0]
+            if keyword in ("input", "output", "inout", "wire"):
+                names = body[1:]
+                vector = names[0] == "["
+                width, low = 1, 0
+                if vector:
+                    width = abs(int(names[1]) - int(names[3])) + 1
+                    low = min(int(names[1]), int(names[3]))
+                    names = names[5:]
+                for name in names:
+                    if name != ",":
+                        module.widths[name] = (width, low, vector)
+            elif keyword == "assign":
+                split = body.index("=")
+                left = bits_of(module, body[1:split])
+                right = bits_of(module, body[split + 1:])
+                module.aliases.extend(zip(left, right))
+            else:
+                module.instances.append(read_instance(module, body))
+        position += 1
+        modules[module.name] = module
+    return modules
+
+
+def read_instance(module, body):
+    cell, name = body[0], body[1]
+    if body[2] == "#":
+        raise NetlistError(f"parameters on instance {name} are not expected in a layout netlist")
+    pins = {}
+    position = 3
+    while position < len(body) - 1:
+        if body[position] == ".":
+            pin = body[position + 1]
+            depth, start = 0, position + 2
+            end = start
+            while True:
+                if body[end] == "(":
+                    depth += 1
+                elif body[end] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            pins[pin] = bits_of(module, body[start + 1:end])
+            position = end + 1
+        else:
+            position += 1
+    return cell, name, pins
+
+
+def bits_of(module, words):
+    if not words:
+        return []
+    if words[0] == "{":
+        bits, part = [], []
+        for word in words[1:-1]:
+            if word == "," and part.count("{") == part.count("}"):
+                bits.extend(bits_of(module, part))
+                part = []
+            else:
+                part.append(word)
+        bits.extend(bits_of(module, part))
+        return bits
+    if re.match(r"\d+'", words[0]):
+        return [f"constant {words[0]}"]
+    name = words[0]
+    if len(words) >= 4 and words[1] == "[" and words[3] == "]":
+        return [f"{name}[{words[2]}]"]
+    if len(words) >= 6 and words[1] == "[" and words[3] == ":":
+        high, low = int(words[2]), int(words[4])
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    width, low, vector = module.widths.get(name, (1, 0, False))
+    if vector:
+        return [f"{name}[{index}]" for index in range(low + width - 1, low - 1, -1)]
+    return [name]
+
+
+# CONNECTIVITY
+class Graph:
+    def __init__(self, module, blocks):
+        self.module = module
+        self.blocks = blocks
+        self.loads = {}
+        self.outputs = {}
+        self.scan_flops = {}
+        parent = {}
+
+        def find(net):
+            while parent.get(net, net) != net:
+                net = parent[net]
+            return net
+
+        for left, right in module.aliases:
+            parent[find(left)] = find(right)
+        self.find = find
+
+        for cell, name, pins in module.instances:
+            self.outputs[name] = pins
+            if cell in blocks:
+                for index, net in enumerate(reversed(pins.get("scan_in", []))):
+                    self.add_load(net, ("block", name, (cell, index)))
+            elif PASS_CELL.match(cell) and pins.get("A"):
+                self.add_load(pins["A"][0], ("pass", name, cell))
+            elif SCAN_FLOP.match(cell):
+                self.scan_flops[name] = cell
+                if pins.get("SI"):
+                    self.add_load(pins["SI"][0], ("flop", name, cell))
+        for net in bits_of(module, ["scan_out"]):
+            self.add_load(net, ("port", net, None))
+
+    def add_load(self, net, load):
+        self.loads.setdefault(self.find(net), []).append(load)
+
+    # Follows one net through buffers and inverters to the chain elements that it reaches.
+    def ends(self, net, inverted, depth=0):
+        found = []
+        for kind, name, cell in self.loads.get(self.find(net), []):
+            if kind == "pass":
+                if depth < 64 and self.outputs[name].get("Y"):
+                    found.extend(self.ends(self.outputs[name]["Y"][0], inverted ^ bool(INVERTING.match(cell)),
+                                           depth + 1))
+            else:
+                found.append((kind, name, cell, inverted))
+        return found
+
+    def trace(self, chain):
+        net = f"scan_in[{chain}]"
+        length, inverted, flops, path = 0, False, [], []
+        while True:
+            ends = self.ends(net, inverted)
+            if not ends:
+                raise NetlistError(f"chain {chain} is cut after {length} flops: net {net} reaches no scan input")
+            if len(ends) > 1:
+                names = ", ".join(end[1] for end in ends[:4])
+                raise NetlistError(f"chain {chain} forks after {length} flops at net {net}: {names}")
+            kind, name, cell, inverted = ends[0]
+            if kind == "port":
+                if name != f"scan_out[{chain}]":
+                    raise NetlistError(f"chain {chain} ends at {name}")
+                return {"length": length, "inverted": inverted, "flops": flops, "path": path}
+            if kind == "flop":
+                if name in flops:
+                    raise NetlistError(f"chain {chain} loops back to {name}")
+                output = "QN" if "QN" in self.outputs[name] else "Q"
+                inverted ^= output == "QN"
+                length += 1
+                flops.append(name)
+                bits = self.outputs[name].get(output, [])
+            else:
+                master, index = cell
+                if index not in self.blocks[master]:
+                    raise NetlistError(f"no chain {index} of {master} in its table")
+                inner = self.blocks[master][index]
+                length += inner["length"]
+                inverted ^= inner["inverted"]
+                path.append(f"{name} chain {index}")
+                bits = list(reversed(self.outputs[name].get("scan_out", [])))[index:index + 1]
+            if not bits:
+                raise NetlistError(f"chain {chain} is cut after {length} flops: {name} drives no net")
+            net = bits[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", action="append", default=[], metavar="CELL=CHAINS.json",
+                        help="chains of a hardened block, from an earlier run of this script")
+    parser.add_argument("--json", required=True, type=pathlib.Path)
+    parser.add_argument("--svh", required=True, type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    blocks = {}
+    for entry in arguments.block:
+        cell, path = entry.split("=", 1)
+        blocks[cell] = {int(key): value for key, value in json.loads(pathlib.Path(path).read_text()).items()}
+
+    try:
+        modules = read_modules(arguments.netlist)
+        if arguments.top not in modules:
+            raise NetlistError(f"no module {arguments.top} in {arguments.netlist}")
+        module = modules[arguments.top]
+        width = module.widths.get("scan_in", (0, 0, False))[0]
+        if width == 0 or module.widths.get("scan_out", (0, 0, False))[0] != width:
+            raise NetlistError("scan_in and scan_out are missing or of different widths")
+        graph = Graph(module, blocks)
+        chains = {chain: graph.trace(chain) for chain in range(width)}
+
+        # every scan flop of this level on exactly one chain
+        on_chain = {}
+        for chain, result in chains.items():
+            for flop in result["flops"]:
+                if flop in on_chain:
+                    raise NetlistError(f"flop {flop} is on chains {on_chain[flop]} and {chain}")
+                on_chain[flop] = chain
+        missing = sorted(set(graph.scan_flops) - set(on_chain))
+        if missing:
+            raise NetlistError(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    except NetlistError as error:
+        sys.exit(f"scan chains of {arguments.top}: {error}")
+
+    for chain, result in chains.items():
+        through = f" through {', '.join(result['path'])}" if result["path"] else ""
+        print(f"chain {chain:2d}: {result['length']:5d} flops, {'inverting' if result['inverted'] else 'in phase'}"
+              f"{through}")
+    print(f"{len(graph.scan_flops)} scan flops of {arguments.top} on {len(chains)} chains")
+
+    arguments.json.parent.mkdir(parents=True, exist_ok=True)
+    arguments.json.write_text(json.dumps(
+        {chain: {"length": result["length"], "inverted": result["inverted"]} for chain, result in chains.items()},
+        indent=1))
+    lengths = ", ".join(str(chains[chain]["length"]) for chain in range(width))
+    inversions = ", ".join(str(int(chains[chain]["inverted"])) for chain in range(width))
+    arguments.svh.write_text(
+        f"localparam int CHAINS = {width};\n"
+        f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
+        f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inversions}}};\n")
+
+
+if __name__ == "__main__":
+    main()
