@@ -62,11 +62,14 @@ module pbuf_return_stage
                       & {north_tag, north_data, north_queue, north_length, north_sop, north_eop, north_error});
 
   // REGISTERS
+  // The error flag is reset and cleared between returns, so it is never unknown while rd_valid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
+      ret_error <= 1'b0;
     end else begin
       ret_valid <= any_valid;
+      ret_error <= merged[0];
     end
   end
 
@@ -80,7 +83,7 @@ module pbuf_return_stage
   );
 
   always_ff @(posedge return_clk) begin
-    {ret_tag, ret_data, ret_queue, ret_length, ret_sop, ret_eop, ret_error} <= merged;
+    {ret_tag, ret_data, ret_queue, ret_length, ret_sop, ret_eop} <= merged[RETURN_W-1:1];
   end
 
 endmodule
