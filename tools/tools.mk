@@ -49,8 +49,8 @@ SYNTH_CELL_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(first_vt)VT_SS_nldm_220123.lib 
 SRAM_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
 
 # SYNTHESIS
-# The top takes the partition as a black box, timed by its Liberty view once PARTITION_LIB names one.
-PARTITION_LIB ?=
+# The top takes the partition as a black box, timed by its slow Liberty view once the partition has written it.
+PARTITION_LIB ?= $(wildcard $(BUILD)/pbuf_partition/views/pbuf_partition_ss.lib)
 SYNTH_CLOCKS_pbuf_partition = clk
 SYNTH_CLOCKS_moab_pbuf = clk reg_clk
 SYNTH_BLACKBOX_moab_pbuf = pbuf_partition
@@ -200,3 +200,61 @@ cases:
 	        sh $$case > $(BUILD)/$$(basename $$(dirname $$case)).case.log 2>&1; \
 	    then echo "pass $$case"; else echo "FAIL $$case"; tail -n 5 $(BUILD)/$$(basename $$(dirname $$case)).case.log; failed=1; fi; \
 	    done; exit $$failed
+
+# CELL MODELS
+# The kit's Verilog models of its cells, in every threshold flavor, for netlist simulation.
+CELL_MODELS = $(BUILD)/verif/cells/asap7_cells.v
+MACRO_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
+
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $@
+
+# a run passes on exit 0 with its pass line last
+sim_verdict = if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "$(1) PASS" ]; then echo "pass $(3)"; \
+    else tail -n 12 $(2); echo "FAIL $(3) ($(2))"; exit 1; fi
+
+# SCAN SHIFT
+# Each level's stitched layout is written as a netlist, its chains are traced by scripts/scan_chains.py and
+# every chain is shifted in scan_shift mode from that table. The top's chains run through the partition's
+# netlist. SCAN_NETLIST_LEVEL takes another netlist in place of the layout's.
+SCAN_STAGE ?= 3_place
+SCAN_BUILD ?= $(BUILD)/verif/scan
+SCAN_DB_pbuf_partition ?= $(call layout_results,pbuf_partition)/$(SCAN_STAGE).odb
+SCAN_DB_moab_pbuf ?= $(call layout_results,moab_pbuf)/$(SCAN_STAGE).odb
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(SCAN_BUILD)/$(1)/netlist.v)
+SCAN_BLOCKS_moab_pbuf = --block pbuf_partition=$(SCAN_BUILD)/pbuf_partition/chains.json
+SCAN_FILES_moab_pbuf = $(call scan_netlist,pbuf_partition)
+
+scan-sim: scan-sim-pbuf_partition scan-sim-moab_pbuf
+scan-sim-moab_pbuf: scan-sim-pbuf_partition
+
+scan-sim-%: $(CELL_MODELS) FORCE
+	@mkdir -p $(SCAN_BUILD)/$*
+	$(if $(SCAN_NETLIST_$*),,@test -r "$(SCAN_DB_$*)" || { echo "scan-sim-$*: no stitched layout at $(SCAN_DB_$*)"; exit 1; })
+	$(if $(SCAN_NETLIST_$*),,LAYOUT_DB=$(abspath $(SCAN_DB_$*)) NETLIST=$(abspath $(SCAN_BUILD)/$*/netlist.v) \
+	    $(LAYPNR) -exit scripts/write_netlist.tcl > $(SCAN_BUILD)/$*/netlist.log 2>&1 \
+	    || { tail -n 5 $(SCAN_BUILD)/$*/netlist.log; exit 1; })
+	$(PYTHON) scripts/scan_chains.py $(call scan_netlist,$*) --top $* $(SCAN_BLOCKS_$*) \
+	    --json $(SCAN_BUILD)/$*/chains.json --svh $(SCAN_BUILD)/$*/chains.svh
+	@status=0; $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	    +incdir+$(SCAN_BUILD)/$* +incdir+tests/scan_shift $(CELL_MODELS) $(MACRO_MODELS) rtl/pbuf_pkg.sv $(SCAN_FILES_$*) \
+	    $(call scan_netlist,$*) tests/scan_shift/$*_scan_tb.sv --top $*_scan_tb \
+	    > $(SCAN_BUILD)/$*/sim.log 2>&1 || status=$$?; \
+	    $(call sim_verdict,SCAN,$(SCAN_BUILD)/$*/sim.log,scan shift of $*)
+
+# FOUR-STATE CHECK
+# A short run from unknown flops, on the RTL and on the synthesized netlists, that fails when a control output
+# is unknown once the resets have acted.
+XCHECK_BUILD ?= $(BUILD)/verif/xcheck
+XCHECK_RTL ?= $(call json_words,design.json,d["files"])
+xcheck_rtl = $(CELL_MODELS) $(XCHECK_RTL)
+xcheck_synth = $(CELL_MODELS) rtl/pbuf_pkg.sv $(BUILD)/synth/pbuf_partition/synth.v $(BUILD)/synth/moab_pbuf/synth.v
+
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-%: $(CELL_MODELS) FORCE
+	@mkdir -p $(XCHECK_BUILD)
+	@status=0; $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	    $(MACRO_MODELS) $(xcheck_$*) tests/xcheck/pbuf_xcheck_tb.sv --top pbuf_xcheck_tb \
+	    > $(XCHECK_BUILD)/$*.log 2>&1 || status=$$?; \
+	    $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/$*.log,four-state check ($*))
