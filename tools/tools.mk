@@ -152,8 +152,8 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
 # outputs, which the RTL ties low, are taken off both designs.
 EQ_STAGE ?= 3_place
 layout_results = $(BUILD)/$(1)/results/asap7/$(1)/base
-ALL_VT_LIBS = $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(first_vt)VT_SS_nldm_220123.lib \
-    $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+ALL_VT_LIBS = $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+        $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
         $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
         $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
         $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
