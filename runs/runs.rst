@@ -48,3 +48,13 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - n/a
      - 8,886 with macros (41%)
      - :doc:`p01_p02_bank_fences`
+   * - t01
+     - moab_pbuf
+     - placement
+     - -274 (global), -217 (detailed)
+     - -16,500 (global), -10,200 (detailed)
+     - +29
+     - none over 100%
+     - n/a
+     - spine 3.9%
+     - :doc:`t01_top_first_placement`
