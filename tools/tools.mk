@@ -258,3 +258,35 @@ xcheck-%: $(CELL_MODELS) FORCE
 	    $(MACRO_MODELS) $(xcheck_$*) tests/xcheck/pbuf_xcheck_tb.sv --top pbuf_xcheck_tb \
 	    > $(XCHECK_BUILD)/$*.log 2>&1 || status=$$?; \
 	    $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/$*.log,four-state check ($*))
+
+# SIGN-OFF SCRIPTS
+# Flat timing and clock arrival across both levels, from each level's last whole sign-off run, in the
+# router's timer, which reads the partitions' parasitics by instance path in seconds where sta takes
+# minutes. FLAT_TIMER=sta runs the same scripts in OpenSTA. Each mode and corner is a session of its own.
+FLAT_TIMER ?= $(LAYPNR)
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_mode = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+
+# $(call flat_session,SCRIPT) runs scripts/SCRIPT.tcl for the MODE_CORNER that names the target's folder.
+define flat_session
+	@mkdir -p $(@D) && rm -f $@
+	@status=0; TOP_RUN=$(SIGNOFF_TOP) PARTITION_RUN=$(SIGNOFF_PARTITION) MODE=$(call flat_mode,$*) \
+	    CORNER=$(call flat_corner,$*) WORK=$(@D) $(FLAT_TIMER) -no_init -threads $(TOOL_THREADS) \
+	    -exit scripts/$(1).tcl > $(@D)/$(1).log 2>&1 || status=$$?; \
+	    grep -E '^(pass|FAIL|cannot run)' $(@D)/$(1).log; exit $$status
+endef
+
+$(BUILD)/scripts/flat_timing/%/flat_timing.tsv: FORCE
+	$(call flat_session,flat_timing)
+
+$(BUILD)/scripts/clock_arrival/%/clock_arrival.tsv: FORCE
+	$(call flat_session,clock_arrival)
+
+# The placed-design check of the partition, run on its final DEF. It judges other items too, and only its
+# utilization and plain channels are taken from its log, so its own status is not used here.
+PARTITION_FINAL_DEF ?= $(call layout_results,pbuf_partition)/6_final.def
+$(BUILD)/scripts/partition_floorplan.log: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	LAYOUT_DEF=$(abspath $(PARTITION_FINAL_DEF)) $(call layout_flow,pbuf_partition) NUM_CORES=$(TOOL_THREADS) \
+	    LOG_DIR=$(abspath $(@D))/partition_floorplan run RUN_SCRIPT=$(abspath scripts/check_partition_placement.tcl) \
+	    > $@ 2>&1 || true
