@@ -27,3 +27,38 @@ early-pbuf_partition: ci-layout
 	$(SIGNOFF) run signoff/pbuf_partition.toml --early $(call layout_results,pbuf_partition)/3_place.def
 early-moab_pbuf: synth-moab_pbuf
 	$(SIGNOFF) run signoff/moab_pbuf.toml --early $(BUILD)/synth/moab_pbuf/synth.v
+
+# SIGN-OFF SCRIPTS
+# Targets that the sign-off command does not measure, from each level's last whole sign-off run. Each script
+# fails on a miss and on anything it cannot read. make -k signoff-scripts runs them all, and scripts-summary
+# then tabulates the figures they wrote.
+SIGNOFF_TOP ?= $(BUILD)/signoff/moab_pbuf
+SIGNOFF_PARTITION ?= $(BUILD)/signoff/pbuf_partition
+FLAT_RUNS = $(foreach mode,func scan_shift mbist,$(foreach corner,SS FF,$(mode)_$(corner)))
+# The ir check runs at the typical corner, whose library gives the supply.
+IR_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+.PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop scripts-summary
+signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop
+flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/flat_timing/$(run)/flat_timing.tsv)
+clock-arrival: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/clock_arrival/$(run)/clock_arrival.tsv)
+slvt-share: $(BUILD)/scripts/slvt_share.tsv
+partition-floorplan: $(BUILD)/scripts/partition_floorplan.tsv
+ir-drop: $(BUILD)/scripts/ir_drop.tsv
+
+$(BUILD)/scripts/slvt_share.tsv: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	$(PYTHON) scripts/slvt_share.py --macro fakeram_256x64 --macro fakeram7_128x64 --figures $@ \
+	    pbuf_partition=$(SIGNOFF_PARTITION)/layout/final.v moab_pbuf=$(SIGNOFF_TOP)/layout/final.v
+
+$(BUILD)/scripts/partition_floorplan.tsv: $(BUILD)/scripts/partition_floorplan.log
+	@rm -f $@
+	$(PYTHON) scripts/partition_floorplan.py $< --figures $@
+
+$(BUILD)/scripts/ir_drop.tsv: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	$(PYTHON) scripts/ir_drop.py --top $(SIGNOFF_TOP)/ir --partition $(SIGNOFF_PARTITION)/ir \
+	    --liberty $(IR_LIBERTY) --figures $@
+
+scripts-summary:
+	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt

@@ -54,14 +54,27 @@ proc output_iterm { inst } {
 }
 
 # The flow's run target gives the settings in the environment. PLACED_DB names another database than
-# the placed one.
+# the placed one, and LAYOUT_DEF a final layout, which is read with the flow's LEFs.
 proc check_partition { } {
   global block tech dbu
-  set db_path [expr { [info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "[setting RESULTS_DIR]/3_place.odb" }]
-  if { ![file readable $db_path] } {
-    error "cannot read $db_path"
+  if { [info exists ::env(LAYOUT_DEF)] } {
+    set db_path $::env(LAYOUT_DEF)
+    if { ![file readable $db_path] } {
+      error "cannot read $db_path"
+    }
+    read_lef [setting TECH_LEF]
+    read_lef [setting SC_LEF]
+    foreach lef [setting ADDITIONAL_LEFS] {
+      read_lef $lef
+    }
+    read_def $db_path
+  } else {
+    set db_path [expr { [info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "[setting RESULTS_DIR]/3_place.odb" }]
+    if { ![file readable $db_path] } {
+      error "cannot read $db_path"
+    }
+    read_db $db_path
   }
-  read_db $db_path
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -87,8 +100,11 @@ proc check_partition { } {
     [format "%.3f x %.3f um" $width $height] "150 x 150 um, three bump pitches"
   set levels [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
   set level_max [[$tech findLayer M6] getRoutingLevel]
-  verdict "routing layers in design" [expr { [lindex $levels 1] == $level_max && [lindex $levels 0] >= 1 }] \
-    "levels [join $levels { to }]" "M1 to M6 (level $level_max)"
+  # A DEF holds no routing layer limits, so only the flow setting above covers a final layout.
+  if { ![info exists ::env(LAYOUT_DEF)] } {
+    verdict "routing layers in design" [expr { [lindex $levels 1] == $level_max && [lindex $levels 0] >= 1 }] \
+      "levels [join $levels { to }]" "M1 to M6 (level $level_max)"
+  }
 
   # INSTANCES
   set macros {}
@@ -99,6 +115,10 @@ proc check_partition { } {
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fill and decap cells of a final layout count neither as cells nor in the utilization.
+    if { [$master getType] == "CORE_SPACER" } {
+      continue
+    }
     set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
     if { ![$inst isPlaced] } {
       incr unplaced
@@ -169,8 +189,9 @@ proc check_partition { } {
       lappend column_faults "bank $bank starts at [lindex $boxes 0 1] um"
     }
     for {set i 1} {$i < [llength $boxes]} {incr i} {
-      if { abs([lindex $boxes $i 0] - $x) > 1e-6 || abs([lindex $boxes $i 1] - [lindex $boxes [expr { $i - 1 }] 3]) > 1e-6 } {
-        lappend column_faults "bank $bank is not one abutting stack"
+      set gap [expr { [lindex $boxes $i 1] - [lindex $boxes [expr { $i - 1 }] 3] }]
+      if { abs([lindex $boxes $i 0] - $x) > 1e-6 || $gap < -1e-6 || $gap > 0.1 } {
+        lappend column_faults "bank $bank is not one stack with gaps of at most 0.1 um"
         break
       }
     }

@@ -9,9 +9,9 @@ repo=$(cd "$(dirname "$0")/../../.." && pwd)
 # A copy of the partition's flow settings that routes up to M7
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-sed 's/^export MAX_ROUTING_LAYER = M6$/export MAX_ROUTING_LAYER = M7/' \
+sed -E 's/^export MAX_ROUTING_LAYER( *)= M6$/export MAX_ROUTING_LAYER\1= M7/' \
   "$repo/flow/pbuf_partition/config.mk" > "$scratch/config.mk"
-grep -q '^export MAX_ROUTING_LAYER = M7$' "$scratch/config.mk"
+grep -Eq '^export MAX_ROUTING_LAYER *= M7$' "$scratch/config.mk"
 
 # CHECK
 status=0
