@@ -2,7 +2,7 @@
 set -eu
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
-fixture="$repo/tests/fixtures/flat_hierarchy"
+fixture="$repo/tests/cases/flat_hierarchy_design"
 : "${FLOW_HOME:?FLOW_HOME must name the flow scripts and the kit}"
 sta=${STA:-sta}
 scratch=$(mktemp -d)
