@@ -50,7 +50,7 @@ SRAM_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
 
 # SYNTHESIS
 # The top takes the partition as a black box, timed by its slow Liberty view once the partition has written it.
-PARTITION_LIB ?= $(wildcard $(BUILD)/pbuf_partition/views/pbuf_partition_ss.lib)
+PARTITION_LIB ?= $(abspath $(wildcard $(BUILD)/pbuf_partition/views/pbuf_partition_ss.lib))
 SYNTH_CLOCKS_pbuf_partition = clk
 SYNTH_CLOCKS_moab_pbuf = clk reg_clk
 SYNTH_BLACKBOX_moab_pbuf = pbuf_partition
