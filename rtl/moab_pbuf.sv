@@ -98,13 +98,12 @@ module moab_pbuf
   // WRITE INPUT
   logic                write_accept;
   logic                init_done;
-  logic                head_valid;
   logic [QUEUE_W-1:0]  head_queue;
   logic [LENGTH_W-1:0] head_length;
   logic                head_sop;
   logic                head_eop;
   logic [CELL_W-1:0]   head_data;
-  logic                head_pop;
+  logic                issue_wcmd_valid;
 
   pbuf_write_input u_write_input (
     .clk          (clk),
@@ -117,22 +116,20 @@ module moab_pbuf
     .wr_length    (wr_length),
     .wr_sop       (wr_sop),
     .wr_eop       (wr_eop),
-    .buffer_ready (buffer_ready),
     .accept       (write_accept),
-    .init_done    (init_done),
-    .head_valid   (head_valid),
     .head_queue   (head_queue),
     .head_length  (head_length),
     .head_sop     (head_sop),
     .head_eop     (head_eop),
     .head_data    (head_data),
-    .head_pop     (head_pop)
+    .head_popped  (issue_wcmd_valid)
   );
 
   // READ WINDOW
   logic [BANK_CODES-1:0]                   bank_idle;
   logic [WINDOW_DEPTH-1:0]                 entry_issuable;
   logic [WINDOW_DEPTH-1:0][BANK_CODES-1:0] entry_bank_onehot;
+  logic [WINDOW_DEPTH-1:0][BANK_CODES-1:0] entry_bank_below;
   logic [WINDOW_DEPTH-1:0][SLOT_W-1:0]     entry_slot;
   logic [WINDOW_DEPTH-1:0][TAG_W-1:0]      entry_tag;
 
@@ -148,6 +145,7 @@ module moab_pbuf
     .bank_idle         (bank_idle),
     .entry_issuable    (entry_issuable),
     .entry_bank_onehot (entry_bank_onehot),
+    .entry_bank_below  (entry_bank_below),
     .entry_slot        (entry_slot),
     .entry_tag         (entry_tag)
   );
@@ -160,7 +158,6 @@ module moab_pbuf
   logic [PARTITIONS-1:0][LBANK_W-1:0] refill_bank;
   logic [PARTITIONS-1:0][SLOT_W-1:0]  refill_slot;
 
-  logic                  issue_wcmd_valid;
   logic [BANK_W-1:0]     issue_wcmd_bank;
   logic [SLOT_W-1:0]     issue_wcmd_slot;
   logic [QUEUE_W-1:0]    issue_wcmd_queue;
@@ -186,15 +183,16 @@ module moab_pbuf
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .mbist_en          (mbist_en),
-    .head_valid        (head_valid),
+    .head_accept       (write_accept),
     .head_queue        (head_queue),
     .head_length       (head_length),
     .head_sop          (head_sop),
     .head_eop          (head_eop),
     .head_data         (head_data),
-    .head_pop          (head_pop),
+    .buffer_ready      (buffer_ready),
     .entry_issuable    (entry_issuable),
     .entry_bank_onehot (entry_bank_onehot),
+    .entry_bank_below  (entry_bank_below),
     .entry_slot        (entry_slot),
     .entry_tag         (entry_tag),
     .bank_idle         (bank_idle),

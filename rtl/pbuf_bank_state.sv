@@ -1,4 +1,4 @@
-// Bank state with the busy counters, slot caches, read pick, write choice and issue register.
+// Bank state with the busy counters, slot caches, read pick, write choice, issue register and write ready.
 module pbuf_bank_state
   import pbuf_pkg::*;
 (
@@ -8,17 +8,18 @@ module pbuf_bank_state
   input  logic                                      mbist_en,
 
   // write head
-  input  logic                                      head_valid,
+  input  logic                                      head_accept,   // a cell enters the write input
   input  logic [QUEUE_W-1:0]                        head_queue,
   input  logic [LENGTH_W-1:0]                       head_length,
   input  logic                                      head_sop,
   input  logic                                      head_eop,
   input  logic [CELL_W-1:0]                         head_data,
-  output logic                                      head_pop,
+  output logic                                      buffer_ready,  // wr_ready before the gating
 
   // read window
   input  logic [WINDOW_DEPTH-1:0]                   entry_issuable,
   input  logic [WINDOW_DEPTH-1:0][BANK_CODES-1:0]   entry_bank_onehot,
+  input  logic [WINDOW_DEPTH-1:0][BANK_CODES-1:0]   entry_bank_below,
   input  logic [WINDOW_DEPTH-1:0][SLOT_W-1:0]       entry_slot,
   input  logic [WINDOW_DEPTH-1:0][TAG_W-1:0]        entry_tag,
   output logic [BANK_CODES-1:0]                     bank_idle,
@@ -52,105 +53,190 @@ module pbuf_bank_state
   localparam int LOCAL_BANKS = 1 << LBANK_W;
   localparam int POINTER_W   = $clog2(CACHE_DEPTH);
   localparam int COUNT_W     = $clog2(CACHE_DEPTH + 1);
-  localparam int ORDER       = 2 * BANK_CODES;        // banks from the start up, then the wrapped ones
-  localparam int LEVELS      = $clog2(ORDER);
+  localparam int LEVELS      = $clog2(BANK_CODES);
 
+  // The encoders and selects reduce one column at a time, which keeps their trees balanced.
   function automatic logic [BANK_W-1:0] encode_bank(input logic [BANK_CODES-1:0] onehot);
-    encode_bank = '0;
-    for (int bank = 0; bank < BANK_CODES; bank++) begin
-      encode_bank = encode_bank | ({BANK_W{onehot[bank]}} & BANK_W'(bank));
+    logic [BANK_CODES-1:0] column;
+    for (int index = 0; index < BANK_W; index++) begin
+      for (int bank = 0; bank < BANK_CODES; bank++) begin
+        column[bank] = 1'(BANK_W'(bank) >> index);
+      end
+      encode_bank[index] = |(onehot & column);
     end
+  endfunction
+
+  // Prefix scan counting up to two set bits. Bit i of the lower half is set when bits 0..i hold at least
+  // one, bit i of the upper half when they hold at least two.
+  function automatic logic [2*BANK_CODES-1:0] count_scan(input logic [BANK_CODES-1:0] bits);
+    logic [BANK_CODES-1:0] one;
+    logic [BANK_CODES-1:0] two;
+    logic [BANK_CODES-1:0] level_one;
+    logic [BANK_CODES-1:0] level_two;
+    one = bits;
+    two = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      level_one = one;
+      level_two = two;
+      for (int position = 2 ** level; position < BANK_CODES; position++) begin
+        one[position] = level_one[position] | level_one[position - 2 ** level];
+        two[position] = level_two[position] | level_two[position - 2 ** level]
+                      | (level_one[position] & level_one[position - 2 ** level]);
+      end
+    end
+    count_scan = {two, one};
   endfunction
 
   function automatic logic [SLOT_W-1:0] select_slot(input logic [BANK_CODES-1:0]              onehot,
                                                     input logic [BANK_CODES-1:0][SLOT_W-1:0] slots);
-    select_slot = '0;
-    for (int bank = 0; bank < BANK_CODES; bank++) begin
-      select_slot = select_slot | ({SLOT_W{onehot[bank]}} & slots[bank]);
+    logic [BANK_CODES-1:0] column;
+    for (int index = 0; index < SLOT_W; index++) begin
+      for (int bank = 0; bank < BANK_CODES; bank++) begin
+        column[bank] = slots[bank][index];
+      end
+      select_slot[index] = |(onehot & column);
     end
   endfunction
 
-  logic [BANK_CODES-1:0]              cache_ready;    // slot cache not empty
   logic [BANK_CODES-1:0]              cache_full;
   logic [BANK_CODES-1:0][SLOT_W-1:0]  head_slot;
-  logic [BANK_CODES-1:0]              start_mask;     // banks at or above the start bank
+  logic [BANK_CODES-1:0]              start_mask;       // banks at or above the next cycle's start bank
+  logic [BANK_CODES-1:0]              eligible_upper;   // eligible banks at or above the start bank
+  logic [BANK_CODES-1:0]              eligible_lower;   // eligible banks below it
   logic [BANK_CODES-1:0]              busy_load;
+
+  // WRITE INPUT COUNT
+  // The allocator keeps its own count of the write input's cells. The head's valid bit then comes from a
+  // flop beside the choice, and the ready flop sees a pop in the cycle of the choice. No cell is accepted
+  // while both entries are taken.
+  logic [1:0] head_count;
+  logic [1:0] head_count_kept;   // after this cycle's pop
+  logic       head_valid;
+  logic       write_issue;
+
+  // The accept comes late from the port, so it only selects between prepared results.
+  assign head_count_kept = head_count - 2'(write_issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_count   <= 2'd0;
+      buffer_ready <= 1'b0;
+    end else begin
+      head_count   <= head_accept ? head_count_kept + 2'd1 : head_count_kept;
+      buffer_ready <= init_done & (head_accept ? head_count_kept != 2'd1 : head_count_kept != 2'd2);
+    end
+  end
+
+  assign head_valid = head_count != 2'd0;
 
   // READ PICK
   // Entry 0 is the oldest, so the first issuable entry wins.
   logic [WINDOW_DEPTH-1:0] read_grant;
   logic [BANK_CODES-1:0]   read_pick;
   logic                    read_issue;
-  logic                    older_issuable;
+  logic [WINDOW_DEPTH-1:0] pick_column;
 
-  always_comb begin
-    older_issuable = 1'b0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      read_grant[entry] = entry_issuable[entry] & ~older_issuable;
-      older_issuable    = older_issuable | entry_issuable[entry];
-    end
+  assign read_grant[0] = entry_issuable[0];
+
+  for (genvar entry = 1; entry < WINDOW_DEPTH; entry++) begin : g_grant
+    assign read_grant[entry] = entry_issuable[entry] & ~|entry_issuable[entry-1:0];
   end
 
   assign read_issue = |entry_issuable;
 
   always_comb begin
-    read_pick = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      read_pick = read_pick | ({BANK_CODES{read_grant[entry]}} & entry_bank_onehot[entry]);
+    for (int bank = 0; bank < BANK_CODES; bank++) begin
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        pick_column[entry] = entry_bank_onehot[entry][bank];
+      end
+      read_pick[bank] = |(read_grant & pick_column);
     end
   end
 
   // WRITE CHOICE
-  // The banks are laid out in rotating order, those at or above the start bank first and the wrapped ones
-  // after them. A prefix scan that counts up to two eligible banks finds the first and the second at once.
-  logic [BANK_CODES-1:0] eligible;
-  logic [ORDER-1:0]      ordered;
-  logic [ORDER-1:0]      seen_one;
-  logic [ORDER-1:0]      seen_two;
-  logic [ORDER-1:0]      level_one;
-  logic [ORDER-1:0]      level_two;
-  logic [ORDER-1:0]      ordered_first;
-  logic [ORDER-1:0]      ordered_second;
+  // Eligibility is registered, split at the start bank. In rotating order the banks at or above the start
+  // come first and the wrapped ones after them. A counting scan of each half finds its first and second
+  // eligible bank at once. The head's valid bit only enables the result.
+  logic [BANK_CODES-1:0] upper_one;
+  logic [BANK_CODES-1:0] upper_two;
+  logic [BANK_CODES-1:0] lower_one;
+  logic [BANK_CODES-1:0] lower_two;
+  logic [BANK_CODES-1:0] upper_first;
+  logic [BANK_CODES-1:0] upper_second;
+  logic [BANK_CODES-1:0] lower_first;
+  logic [BANK_CODES-1:0] lower_second;
+  logic                  any_upper;
+  logic                  two_upper;
+  logic                  any_eligible;
+  logic                  two_eligible;
   logic [BANK_CODES-1:0] write_first;
   logic [BANK_CODES-1:0] write_second;
   logic                  write_conflict;
-  logic                  write_issue;
 
-  assign eligible = bank_idle & cache_ready & {BANK_CODES{head_valid}};
-  assign ordered  = {eligible & ~start_mask, eligible & start_mask};
+  assign {upper_two, upper_one} = count_scan(eligible_upper);
+  assign {lower_two, lower_one} = count_scan(eligible_lower);
+
+  assign upper_first  = eligible_upper & ~{upper_one[BANK_CODES-2:0], 1'b0};
+  assign upper_second = eligible_upper & {upper_one[BANK_CODES-2:0], 1'b0}
+                      & ~{upper_two[BANK_CODES-2:0], 1'b0};
+  assign lower_first  = eligible_lower & ~{lower_one[BANK_CODES-2:0], 1'b0};
+  assign lower_second = eligible_lower & {lower_one[BANK_CODES-2:0], 1'b0}
+                      & ~{lower_two[BANK_CODES-2:0], 1'b0};
+
+  assign any_upper    = upper_one[BANK_CODES-1];
+  assign two_upper    = upper_two[BANK_CODES-1];
+  assign any_eligible = any_upper | lower_one[BANK_CODES-1];
+  assign two_eligible = two_upper | (any_upper & lower_one[BANK_CODES-1]) | lower_two[BANK_CODES-1];
 
   always_comb begin
-    seen_one = ordered;
-    seen_two = '0;
-    for (int level = 0; level < LEVELS; level++) begin
-      level_one = seen_one;
-      level_two = seen_two;
-      for (int position = 2 ** level; position < ORDER; position++) begin
-        seen_one[position] = level_one[position] | level_one[position - 2 ** level];
-        seen_two[position] = level_two[position] | level_two[position - 2 ** level]
-                           | (level_one[position] & level_one[position - 2 ** level]);
-      end
+    if (two_upper) begin
+      write_second = upper_second;
+    end else if (any_upper) begin
+      write_second = lower_first;
+    end else begin
+      write_second = lower_second;
     end
   end
 
-  assign ordered_first  = ordered & ~{seen_one[ORDER-2:0], 1'b0};
-  assign ordered_second = ordered & {seen_one[ORDER-2:0], 1'b0} & ~{seen_two[ORDER-2:0], 1'b0};
-  assign write_first    = ordered_first[BANK_CODES-1:0] | ordered_first[ORDER-1:BANK_CODES];
-  assign write_second   = ordered_second[BANK_CODES-1:0] | ordered_second[ORDER-1:BANK_CODES];
+  assign write_first = any_upper ? upper_first : lower_first;
 
-  // A write never goes to the bank the read takes, so a conflict moves it to the second eligible bank.
-  assign write_conflict = |(write_first & read_pick);
-  assign write_issue    = write_conflict ? seen_two[ORDER-1] : seen_one[ORDER-1];
-  assign head_pop       = write_issue;
+  // CONFLICT
+  // A write never goes to the bank the read takes, so a conflict moves it to the second eligible bank,
+  // and without a second one the write waits. Each window entry finds out from the eligibility flops and
+  // its mask of lower banks whether its bank is eligible and first in rotating order. This runs beside the
+  // read pick, whose grant then selects one entry.
+  logic [WINDOW_DEPTH-1:0] entry_on_first;
+  logic [WINDOW_DEPTH-1:0] entry_on_eligible;
+  logic                    read_on_eligible;
+  logic [BANK_CODES-1:0]   write_load;
+
+  for (genvar entry = 0; entry < WINDOW_DEPTH; entry++) begin : g_entry
+    logic on_upper;
+    logic on_lower;
+    logic upper_ahead;
+    logic lower_ahead;
+
+    assign on_upper                 = |(entry_bank_onehot[entry] & eligible_upper);
+    assign on_lower                 = |(entry_bank_onehot[entry] & eligible_lower);
+    assign upper_ahead              = |(entry_bank_below[entry] & eligible_upper);
+    assign lower_ahead              = |(entry_bank_below[entry] & eligible_lower);
+    assign entry_on_first[entry]    = (on_upper & ~upper_ahead) | (on_lower & ~any_upper & ~lower_ahead);
+    assign entry_on_eligible[entry] = on_upper | on_lower;
+  end
+
+  assign write_conflict   = |(read_grant & entry_on_first);
+  assign read_on_eligible = |(read_grant & entry_on_eligible);
+  assign write_issue      = head_valid & (two_eligible | (any_eligible & ~read_on_eligible));
 
   // The first choice needs no mask, because on a conflict it is the read's own bank.
-  assign busy_load = read_pick | write_first | (write_second & {BANK_CODES{write_conflict}});
+  assign write_load = {BANK_CODES{head_valid}} & (write_first | (write_second & {BANK_CODES{write_conflict}}));
+  assign busy_load  = read_pick | write_load;
 
   // START MASK
-  // Registered from the LFSR to keep the decode out of the loop.
-  always_ff @(posedge clk) begin
+  // The LFSR's start bank applies in the next cycle, where the eligibility flops split at it.
+  always_comb begin
     for (int bank = 0; bank < BANK_CODES; bank++) begin
-      start_mask[bank] <= BANK_W'(bank) >= start_bank;
+      start_mask[bank] = BANK_W'(bank) >= start_bank;
     end
   end
 
@@ -166,8 +252,12 @@ module pbuf_bank_state
       logic [POINTER_W-1:0]                 read_pointer;
       logic [POINTER_W-1:0]                 write_pointer;
       logic [COUNT_W-1:0]                   count;
+      logic [COUNT_W-1:0]                   count_next;
       logic                                 push;
       logic                                 pop;
+      logic                                 eligible_next;
+      logic                                 upper;
+      logic                                 lower;
 
       // busy for four cycles from the issue edge
       always_ff @(posedge clk) begin
@@ -178,6 +268,19 @@ module pbuf_bank_state
           busy_count[1] <= busy_load[bank] | (busy_count[1] & busy_count[0]);
           busy_count[0] <= busy_load[bank] | (busy_count[1] & ~busy_count[0]);
           idle          <= ~busy_load[bank] & ~busy_count[1];
+        end
+      end
+
+      // idle with a slot in the cache, split at the start bank
+      assign eligible_next = ~busy_load[bank] & ~busy_count[1] & (count_next != '0);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          upper <= 1'b0;
+          lower <= 1'b0;
+        end else begin
+          upper <= eligible_next & start_mask[bank];
+          lower <= eligible_next & ~start_mask[bank];
         end
       end
 
@@ -198,9 +301,11 @@ module pbuf_bank_state
           if (pop) begin
             read_pointer <= read_pointer + 1'b1;
           end
-          count <= count + COUNT_W'(push) - COUNT_W'(pop);
+          count <= count_next;
         end
       end
+
+      assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
 
       always_ff @(posedge clk) begin
         if (push) begin
@@ -208,15 +313,17 @@ module pbuf_bank_state
         end
       end
 
-      assign bank_idle[bank]   = idle;
-      assign cache_ready[bank] = count != '0;
-      assign cache_full[bank]  = count == COUNT_W'(CACHE_DEPTH);
-      assign head_slot[bank]   = slots[read_pointer];
+      assign bank_idle[bank]      = idle;
+      assign cache_full[bank]     = count == COUNT_W'(CACHE_DEPTH);
+      assign head_slot[bank]      = slots[read_pointer];
+      assign eligible_upper[bank] = upper;
+      assign eligible_lower[bank] = lower;
     end else begin : g_absent
-      assign bank_idle[bank]   = 1'b0;
-      assign cache_ready[bank] = 1'b0;
-      assign cache_full[bank]  = 1'b1;
-      assign head_slot[bank]   = '0;
+      assign bank_idle[bank]      = 1'b0;
+      assign cache_full[bank]     = 1'b1;
+      assign head_slot[bank]      = '0;
+      assign eligible_upper[bank] = 1'b0;
+      assign eligible_lower[bank] = 1'b0;
     end
   end
 
@@ -242,21 +349,44 @@ module pbuf_bank_state
   end
 
   // ISSUE REGISTER
-  logic [BANK_W-1:0] write_bank;
-  logic [SLOT_W-1:0] write_slot;
-  logic [SLOT_W-1:0] read_slot;
-  logic [TAG_W-1:0]  read_tag;
+  // Both write candidates are registered with the conflict and selected after the register, so in the
+  // cycle of the choice the conflict only reaches the busy counters.
+  logic [WINDOW_DEPTH-1:0][BANK_W-1:0] entry_bank;
+  logic [BANK_W-1:0]                   read_bank;
+  logic [SLOT_W-1:0]                   read_slot;
+  logic [TAG_W-1:0]                    read_tag;
+  logic [WINDOW_DEPTH-1:0]             bank_column;
+  logic [WINDOW_DEPTH-1:0]             slot_column;
+  logic [WINDOW_DEPTH-1:0]             tag_column;
+  logic [BANK_W-1:0]                   first_bank;
+  logic [SLOT_W-1:0]                   first_slot;
+  logic [BANK_W-1:0]                   second_bank;
+  logic [SLOT_W-1:0]                   second_slot;
+  logic                                use_second;
 
-  assign write_bank = write_conflict ? encode_bank(write_second) : encode_bank(write_first);
-  assign write_slot = write_conflict ? select_slot(write_second, head_slot)
-                                     : select_slot(write_first, head_slot);
+  // Each entry encodes its bank beside the pick, so the grant selects the code like the slot and tag.
+  for (genvar entry = 0; entry < WINDOW_DEPTH; entry++) begin : g_code
+    assign entry_bank[entry] = encode_bank(entry_bank_onehot[entry]);
+  end
 
   always_comb begin
-    read_slot = '0;
-    read_tag  = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      read_slot = read_slot | ({SLOT_W{read_grant[entry]}} & entry_slot[entry]);
-      read_tag  = read_tag | ({TAG_W{read_grant[entry]}} & entry_tag[entry]);
+    for (int index = 0; index < BANK_W; index++) begin
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        bank_column[entry] = entry_bank[entry][index];
+      end
+      read_bank[index] = |(read_grant & bank_column);
+    end
+    for (int index = 0; index < SLOT_W; index++) begin
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        slot_column[entry] = entry_slot[entry][index];
+      end
+      read_slot[index] = |(read_grant & slot_column);
+    end
+    for (int index = 0; index < TAG_W; index++) begin
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        tag_column[entry] = entry_tag[entry][index];
+      end
+      read_tag[index] = |(read_grant & tag_column);
     end
   end
 
@@ -273,13 +403,19 @@ module pbuf_bank_state
   end
 
   always_ff @(posedge clk) begin
-    wcmd_bank <= write_bank;
-    wcmd_slot <= write_slot;
-    rcmd_bank <= encode_bank(read_pick);
-    rcmd_slot <= read_slot;
-    rcmd_tag  <= read_tag;
-    wr_addr   <= {wcmd_bank, wcmd_slot};
+    first_bank  <= encode_bank(write_first);
+    first_slot  <= select_slot(write_first, head_slot);
+    second_bank <= encode_bank(write_second);
+    second_slot <= select_slot(write_second, head_slot);
+    use_second  <= write_conflict;
+    rcmd_bank   <= read_bank;
+    rcmd_slot   <= read_slot;
+    rcmd_tag    <= read_tag;
+    wr_addr     <= {wcmd_bank, wcmd_slot};
   end
+
+  assign wcmd_bank = use_second ? second_bank : first_bank;
+  assign wcmd_slot = use_second ? second_slot : first_slot;
 
   // The head does not depend on the choice, so the data loads whenever there is a head.
   logic data_clk;

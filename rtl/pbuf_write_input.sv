@@ -1,4 +1,4 @@
-// Two-entry write input buffer with a registered ready.
+// Two-entry write input buffer.
 module pbuf_write_input
   import pbuf_pkg::*;
 (
@@ -13,36 +13,39 @@ module pbuf_write_input
   input  logic [LENGTH_W-1:0] wr_length,
   input  logic                wr_sop,
   input  logic                wr_eop,
-  output logic                buffer_ready,   // wr_ready before the gating
   output logic                accept,
 
-  input  logic                init_done,
-
-  output logic                head_valid,
   output logic [QUEUE_W-1:0]  head_queue,
   output logic [LENGTH_W-1:0] head_length,
   output logic                head_sop,
   output logic                head_eop,
   output logic [CELL_W-1:0]   head_data,
-  input  logic                head_pop
+  input  logic                head_popped     // the head issued at the last edge
 );
 
   localparam int ENTRY_W = CELL_W + DESC_W;
 
   logic [1:0]              entry_valid;
+  logic [1:0]              entry_taken;
   logic [1:0]              entry_valid_next;
   logic [1:0][ENTRY_W-1:0] entry;
   logic                    write_pointer;
   logic                    read_pointer;
+  logic                    head_pointer;
 
   assign accept = wr_valid & wr_ready;
 
   // POINTERS
+  // The pop comes from the issue register a cycle after the choice, which keeps this unit out of the
+  // allocator's loop. The stored state still holds that cell, so the pop is applied here first.
+  assign head_pointer = read_pointer ^ head_popped;
+
   always_comb begin
-    entry_valid_next = entry_valid;
-    if (head_pop) begin
-      entry_valid_next[read_pointer] = 1'b0;
+    entry_taken = entry_valid;
+    if (head_popped) begin
+      entry_taken[read_pointer] = 1'b0;
     end
+    entry_valid_next = entry_taken;
     if (accept) begin
       entry_valid_next[write_pointer] = 1'b1;
     end
@@ -53,12 +56,10 @@ module pbuf_write_input
       entry_valid   <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
-      buffer_ready  <= 1'b0;
     end else begin
       entry_valid   <= entry_valid_next;
       write_pointer <= write_pointer ^ accept;
-      read_pointer  <= read_pointer ^ head_pop;
-      buffer_ready  <= init_done & (entry_valid_next != 2'b11);
+      read_pointer  <= head_pointer;
     end
   end
 
@@ -70,7 +71,7 @@ module pbuf_write_input
 
     pbuf_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (~entry_valid[index] & (write_pointer == 1'(index))),
+      .enable      (~entry_taken[index] & (write_pointer == 1'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -81,7 +82,6 @@ module pbuf_write_input
   end
 
   // HEAD
-  assign head_valid = |entry_valid;
-  assign {head_queue, head_length, head_sop, head_eop, head_data} = entry[read_pointer];
+  assign {head_queue, head_length, head_sop, head_eop, head_data} = entry[head_pointer];
 
 endmodule
