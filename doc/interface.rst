@@ -442,6 +442,7 @@ Cell address
   There is no maximum, because a write waits while no bank is eligible (R9).
   Checks compare order, not delay.
 - ``wr_addr_valid`` has no ready. The queue manager must take each address.
+- ``wr_addr`` is undefined while ``wr_addr_valid`` is low.
 - An address is {bank[4:0], slot[6:0]}. It names a slot that was free when it
   was chosen, in a bank that exists.
 - The bank is chosen from a pseudo-random start and is not part of the
@@ -473,6 +474,8 @@ Read data
   ``rd_queue``, ``rd_length``, ``rd_sop`` and ``rd_eop`` are then undefined.
 - There is no ready. The egress assembler must take each return, and at most
   one return is launched per edge.
+- While ``rd_valid`` is low, ``rd_error`` is low and the other ``rd_*`` outputs
+  are undefined.
 - Reads return in the order in which they issue, which is not the request
   order. Of two reads to one bank, the older issues first.
 

@@ -627,3 +627,11 @@ planned size. Both counts are recorded with the runs.
 With three banks we keep the 150 x 150 um outline. A 100 um partition would
 make the top 440 um wide and about 1:1, far from 1.4:1. Utilization would then
 fall to about 33% (an estimate, with the cells scaled by the bank count).
+
+The first synthesis gave 7,763 cells for the partition and 16,937 for the top's
+own logic (run s01). Four banks stay, because three would move the partition
+further below its estimate. The partition's registers match a count by hand, so
+the estimate, not the design, was high. At placement the partition fills 40.7%
+of its outline (run p02). The 150 x 150 um outline is still the bump-grid outline
+nearest 47%: 100 x 150 um would be 61.5% and 150 x 200 um 30.4%. No logic is
+added to reach a size.
