@@ -1,4 +1,4 @@
-include = "signoff/pbuf_partition.limits.toml"
+include = ["signoff/pbuf_partition.limits.toml", "signoff/pbuf_partition.sources.toml"]
 design = "designs/pbuf_partition.json"
 
 [files]
@@ -51,6 +51,11 @@ name = ["test_*", "mbist_en"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
+name = ["wcmd_*", "rcmd_*", "rst_n"]
+modes = ["scan_shift"]
+input_pct = [0.3, 50.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["scan_shift"]
 input_pct = [0.0, 50.0]
@@ -69,6 +74,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# POWER
+# The feed points, where the top's M7 straps cross the M6 straps, come from the included sources file.
+[power]
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_128x64 = 1.2
 
 # SCAN
 [[inserted]]

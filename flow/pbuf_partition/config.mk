@@ -17,6 +17,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# CORNERS
+# Repair sees the slow and the fast corner together. The SRAMs have one typical view, used at both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # Three bump pitches each way. The core is inset by four rows, on the placement and M1 grids.
 export DIE_AREA            = 0 0 150 150
@@ -33,8 +39,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/post_global_place_skip_io.t
 export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/post_global_place.tcl
 export PLACE_DENSITY                 = 0.60
 
+# CLOCK TREE
+# The tree is built on LVT buffers with its skew bounded, so that the port registers stay near the mean
+# arrival that the budgets count from. Timing is repaired only after the hook has read the constraints
+# again on the built tree.
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
+export PRE_CTS_TCL            = $(DESIGN_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC          = $(PROJECT_DIR)/constraints/pbuf_partition/flow.sdc
+
+# Flat timing across the levels reads hold inside the partition 4 to 6 ps worse than here.
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_detail_route.tcl
+
+# A clean route closes within ten rounds, so a route still open after twenty is stopped.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 export NUM_CORES ?= 6

@@ -5,12 +5,22 @@ namespace eval floorplan {
   variable halo_x $::env(MACRO_ROWS_HALO_X)
   variable halo_y $::env(MACRO_ROWS_HALO_Y)
 
+  # An SRAM's lowest pin lies 0.048 um above its edge, closer than the wide-metal spacing to the M4
+  # obstruction of the SRAM below it, so stacked SRAMs stand two M4 pitches apart.
+  variable stack_gap 0.096
+
   # POWER STRAPS
-  # Both strap layers repeat every 5 um, which divides the 50 um bump pitch. VDD centres lie at
-  # 2.5 + 5k um and VSS centres at 5k um from the die origin, so on the 150 um outline the pattern is
-  # its own mirror image about the die's centre lines and a mirrored copy sees the same straps.
+  # The M6 straps repeat every 5 um and the M5 straps every 2.5 um, both dividing the 50 um bump pitch.
+  # On either layer VDD centres lie at (k + 1/2) periods and VSS centres at whole periods from the die
+  # origin, so on the 150 um outline each pattern is its own mirror image about the die's centre lines
+  # and a mirrored copy sees the same straps. At a 5 um M5 period, rows that end at an SRAM halo ran up
+  # to 3.6 um of rail to their nearest via, and a clock buffer there dropped 0.8% of the supply.
   variable strap_period 5.0
+  variable m5_strap_period 2.5
   variable m5_strap_width 0.12
+  # Over the SRAMs the M5 straps are wider than the M6 straps, so that each crossing holds enough cuts
+  # for the SRAM current, which the narrow straps carried through too few vias.
+  variable m5_sram_strap_width 0.312
   variable m6_strap_width 0.288
 
   proc microns { value } {
@@ -91,7 +101,8 @@ namespace eval floorplan {
   }
 
   proc stack_height { stack } {
-    set height 0.0
+    variable stack_gap
+    set height [expr { ([llength $stack] - 1) * $stack_gap }]
     foreach inst $stack {
       set height [expr { $height + [microns [[$inst getMaster] getHeight]] }]
     }
@@ -144,13 +155,12 @@ namespace eval floorplan {
   }
 
   # Centre lines of the power straps of one layer across the die, {VDD} and {VSS}
-  proc strap_centres { low high } {
-    variable strap_period
+  proc strap_centres { low high period } {
     set vdd {}
     set vss {}
-    for {set k 0} {$k * $strap_period < $high} {incr k} {
-      set power [expr { ($k + 0.5) * $strap_period }]
-      set ground [expr { ($k + 1) * $strap_period }]
+    for {set k 0} {$k * $period < $high} {incr k} {
+      set power [expr { ($k + 0.5) * $period }]
+      set ground [expr { ($k + 1) * $period }]
       if { $power > $low && $power < $high } {
         lappend vdd $power
       }

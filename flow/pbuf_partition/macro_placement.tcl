@@ -10,7 +10,7 @@ dict for {bank stack} [floorplan::bank_macros] {
   foreach inst $stack {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
-    set y [expr { $y + [floorplan::microns [[$inst getMaster] getHeight]] }]
+    set y [expr { $y + [floorplan::microns [[$inst getMaster] getHeight]] + $floorplan::stack_gap }]
   }
 }
 

@@ -111,7 +111,7 @@ for {set chain 0} {$chain < [llength $scan_in]} {incr chain} {
   lappend north [lindex $scan_out $chain]
 }
 
-lassign [floorplan::strap_centres $die_x0 $die_x1] vdd vss
+lassign [floorplan::strap_centres $die_x0 $die_x1 $floorplan::m5_strap_period] vdd vss
 set north_tracks [free_tracks M5 [expr { $die_x0 + 1.5 }] [expr { $die_x1 - 1.5 }] [concat $vdd $vss] \
   $floorplan::m5_strap_width]
 foreach {name x} [spread $north $north_tracks] {
