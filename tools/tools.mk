@@ -290,3 +290,14 @@ $(BUILD)/scripts/partition_floorplan.log: FORCE
 	LAYOUT_DEF=$(abspath $(PARTITION_FINAL_DEF)) $(call layout_flow,pbuf_partition) NUM_CORES=$(TOOL_THREADS) \
 	    LOG_DIR=$(abspath $(@D))/partition_floorplan run RUN_SCRIPT=$(abspath scripts/check_partition_placement.tcl) \
 	    > $@ 2>&1 || true
+
+# PARTITION VIEWS
+# The LEF abstract and one Liberty view per corner, each written in a session with that corner alone.
+VIEW_CORNERS = SS TT FF
+views-pbuf_partition:
+	@mkdir -p $(BUILD)/pbuf_partition/views
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner RESULTS_DIR=$(abspath $(call layout_results,pbuf_partition)) PROJECT_DIR=$(CURDIR) \
+	        VIEWS_DIR=$(abspath $(BUILD)/pbuf_partition/views) $(LAYPNR) -exit flow/pbuf_partition/views.tcl \
+	        > $(BUILD)/pbuf_partition/views/$$corner.log 2>&1 || { tail -n 5 $(BUILD)/pbuf_partition/views/$$corner.log; exit 1; }; \
+	done
