@@ -62,3 +62,10 @@ $(BUILD)/scripts/ir_drop.tsv: FORCE
 
 scripts-summary:
 	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt
+
+# PARTITION IR SOURCES
+# The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off
+# configuration's included file. Rerun when the top's strap pattern changes.
+ir-sources-pbuf_partition:
+	$(PYTHON) scripts/partition_ir_sources.py flow/moab_pbuf/pdn.tcl \
+	    $(call layout_results,pbuf_partition)/6_final.def signoff/pbuf_partition.sources.toml
