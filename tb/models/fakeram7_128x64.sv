@@ -18,13 +18,52 @@ module fakeram7_128x64 (
   // this model, so that the self-test has a fault to find. With +stuck_scope=TEXT only the
   // instances whose path contains TEXT have the fault, so that a single failing memory must
   // reach mbist_fail on its own.
-  function automatic bit in_scope(string path, string text);
-    for (int start = 0; start + text.len() <= path.len(); start++) begin
-      if (path.substr(start, start + text.len() - 1) == text) begin
-        return 1'b1;
+  // A netlist flattens and escapes instance names (u_part_0.\u_g_bank[3].u_bank...), so the path and
+  // the text are compared with brackets, escapes and runs of underscores folded, and the text's parts
+  // must appear in the path in their order.
+  function automatic string folded(string name);
+    string result;
+    result = "";
+    for (int index = 0; index < name.len(); index++) begin
+      byte character;
+      character = name[index];
+      if (character == "[" || character == "]" || character == "\\" || character == " ") begin
+        character = "_";
+      end
+      if (character != "_" || result.len() == 0 || result[result.len() - 1] != "_") begin
+        result = {result, string'(character)};
       end
     end
-    return 1'b0;
+    return result;
+  endfunction
+
+  function automatic bit in_scope(string path, string text);
+    string whole;
+    string part;
+    int    from;
+    whole = folded(path);
+    text  = folded(text);
+    from  = 0;
+    part  = "";
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ".") begin
+        int found;
+        found = -1;
+        for (int start = from; start + part.len() <= whole.len(); start++) begin
+          if (found < 0 && whole.substr(start, start + part.len() - 1) == part) begin
+            found = start;
+          end
+        end
+        if (found < 0) begin
+          return 1'b0;
+        end
+        from = found + part.len();
+        part = "";
+      end else begin
+        part = {part, string'(text[index])};
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin
