@@ -58,3 +58,13 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - n/a
      - spine 3.9%
      - :doc:`t01_top_first_placement`
+   * - p03
+     - pbuf_partition
+     - GDS and whole sign-off (FAIL: gatesim, record)
+     - +102.8 (sign-off SS)
+     - 0
+     - +12.6 (sign-off FF)
+     - 0
+     - 0
+     - 1,952 (41.8%)
+     - :doc:`p03_partition_to_gds`
