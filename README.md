@@ -6,30 +6,34 @@ start and returns its 12-bit address, and serves tagged reads out of order from 
 A 1,024-bit pass-through bus crosses it. The block is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as
 eight hardened partitions of four banks (`pbuf_partition`) around a spine of top logic (`moab_pbuf`).
 
-![The partition after placement](doc/images/pbuf_partition_placed.png)
+![The partition after routing](doc/images/pbuf_partition_routed.png)
 
-The picture is the partition after placement (run p02), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed partition of run p03, drawn by `scripts/layout_picture.tcl` from its DEF.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz | partition placed: WNS +19.6 ps after repair | p02 |
+| Core clock at SS, partition | 1.0 GHz | setup slack +102.8 ps, hold +12.6 ps at FF (sign-off) | p03 |
+| Core clock at SS, top | 1.0 GHz | not signed off yet | t01 |
 | Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench |
 | Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench |
-| Partition cells | 22,000 (estimate) | 7,763 at synthesis | s01 |
-| Top cells of its own | 14,000 (estimate) | 16,937 at synthesis | s01 |
-| Partition utilization | 47% | 40.7% after placement | p02 |
-| SLVT share | at most 35% | partition 4.9% after placement | p02 |
-| Static IR drop at 1.25 times peak | at most 3% per rail | not run yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run yet | |
+| Partition cells | 22,000 (estimate) | 7,920 at synthesis | s01, p03 |
+| Top cells of its own | 14,000 (estimate) | 18,165 at synthesis | s01 |
+| Partition utilization | 47% | 41.8% (sign-off) | p03 |
+| SLVT share | at most 35% | partition 0.8% | p03 |
+| Static IR drop in the partition | 0.6% of the 3% budget | 0.405% VDD, 0.347% VSS at the workload's power | p03 |
+| Static IR drop at 1.25 times peak, whole block | at most 3% per rail | not measured yet | |
+| Sign-off | SIGNOFF PASS at both levels | partition: all layout, timing and deck checks pass; top not run | p03 |
 
-Figures are from commit `HEAD` of this file's last change; runs are recorded in `runs/`.
+The figures come from the runs named, recorded in `runs/`, on the commit that added each record. The SRAM
+views are typical only, so every figure on a path through an SRAM is an estimate.
 
 ## Status
 
-Open: the first full pass (clock trees, routing, GDS, hand-off views and a whole sign-off run at both levels)
-has not been made. The design is not signed off. What is open stands in `signoff/pending`.
+The partition is routed to GDS and its whole sign-off passes every layout, timing and deck check. The top is
+being carried through its clock tree and routing. The design is not signed off. What is open stands in
+`signoff/pending`.
 
 ## Use
 
