@@ -299,5 +299,5 @@ views-pbuf_partition:
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner RESULTS_DIR=$(abspath $(call layout_results,pbuf_partition)) PROJECT_DIR=$(CURDIR) \
 	        VIEWS_DIR=$(abspath $(BUILD)/pbuf_partition/views) $(LAYPNR) -exit flow/pbuf_partition/views.tcl \
-	        > $(BUILD)/pbuf_partition/views/$$corner.log 2>&1 || { tail -n 5 $(BUILD)/pbuf_partition/views/$$corner.log; exit 1; }; \
+	        > $(BUILD)/pbuf_partition/views/views_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/pbuf_partition/views/views_$$corner.log; exit 1; }; \
 	done
