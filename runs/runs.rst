@@ -68,3 +68,13 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 0
      - 1,952 (41.8%)
      - :doc:`p03_partition_to_gds`
+   * - p04
+     - pbuf_partition
+     - whole sign-off, SIGNOFF PASS
+     - +102.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 1,952 (41.8%)
+     - :doc:`p04_partition_signoff`

@@ -24,14 +24,14 @@ The picture is the routed partition of run p03, drawn by `scripts/layout_picture
 | SLVT share | at most 35% | partition 0.8% | p03 |
 | Static IR drop in the partition | 0.6% of the 3% budget | 0.405% VDD, 0.347% VSS at the workload's power | p03 |
 | Static IR drop at 1.25 times peak, whole block | at most 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS at both levels | partition: all layout, timing and deck checks pass; top not run | p03 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top not run yet | p04 |
 
 The figures come from the runs named, recorded in `runs/`, on the commit that added each record. The SRAM
 views are typical only, so every figure on a path through an SRAM is an estimate.
 
 ## Status
 
-The partition is routed to GDS and its whole sign-off passes every layout, timing and deck check. The top is
+The partition is routed to GDS and its whole sign-off gives SIGNOFF PASS (run p04). The top is
 being carried through its clock tree and routing. The design is not signed off. What is open stands in
 `signoff/pending`.
 
