@@ -69,3 +69,16 @@ scripts-summary:
 ir-sources-pbuf_partition:
 	$(PYTHON) scripts/partition_ir_sources.py flow/moab_pbuf/pdn.tcl \
 	    $(call layout_results,pbuf_partition)/6_final.def signoff/pbuf_partition.sources.toml
+
+# WHOLE SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on each, then the project's own scripts.
+# The partition comes first, since the top takes its views, GDS and sign-off run.
+signoff:
+	$(MAKE) synth-pbuf_partition eqcheck-pbuf_partition
+	$(MAKE) layout-pbuf_partition LAYOUT_TARGET=finish
+	$(MAKE) views-pbuf_partition
+	$(SIGNOFF) run signoff/pbuf_partition.toml --out $(BUILD)/signoff/pbuf_partition
+	$(MAKE) synth-moab_pbuf eqcheck-moab_pbuf
+	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
+	$(SIGNOFF) run signoff/moab_pbuf.toml --out $(BUILD)/signoff/moab_pbuf
+	$(MAKE) -k signoff-scripts scan-sim xcheck; status=$$?; $(MAKE) scripts-summary; exit $$status
