@@ -81,4 +81,4 @@ signoff:
 	$(MAKE) synth-moab_pbuf eqcheck-moab_pbuf
 	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
 	$(SIGNOFF) run signoff/moab_pbuf.toml --out $(BUILD)/signoff/moab_pbuf
-	$(MAKE) -k signoff-scripts scan-sim xcheck; status=$$?; $(MAKE) scripts-summary; exit $$status
+	$(MAKE) -k signoff-scripts scan-sim xcheck SCAN_STAGE=6_final; status=$$?; $(MAKE) scripts-summary; exit $$status
