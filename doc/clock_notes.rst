@@ -34,35 +34,35 @@ corner was not measured.
      - Port registers, worst from L (ps)
    * - ``clk``
      - SS
-     - 527.2
-     - 5,332
-     - 511.7
-     - 538.0
-     - -15.6
+     - 502.3
+     - 5,635
+     - 489.7
+     - 516.5
+     - +9.0
    * - ``clk``
      - FF
-     - 328.1
-     - 5,332
-     - 317.6
-     - 338.4
-     - +8.7
+     - 311.7
+     - 5,635
+     - 302.0
+     - 322.1
+     - -8.1
    * - ``reg_clk``
      - SS
-     - 72.9
+     - 69.4
      - 88
-     - 72.4
-     - 73.8
+     - 69.1
+     - 69.7
      - n/a
    * - ``reg_clk``
      - FF
-     - 40.7
+     - 39.2
      - 88
-     - 40.2
-     - 41.4
+     - 38.8
+     - 39.6
      - n/a
 
-The skew of ``clk`` over the top's registers is 26.3 ps at SS and 20.8 ps at FF.
-Every one of the 881 registers on a port path lies within 16 ps of L, against
+The skew of ``clk`` over the top's registers is 26.8 ps at SS and 20.1 ps at FF.
+Every one of the 883 registers on a port path lies within 9 ps of L, against
 the specification's 30 ps.
 
 
@@ -71,7 +71,7 @@ Partition clock pins
 
 The partition's insertion delay I_p is its mean register clock arrival behind
 its ``clk`` pin, which the partition's view session records with each view:
-228.6 ps at SS and 131.1 ps at FF. The pin target is L - I_p.
+234.1 ps at SS and 137.0 ps at FF. The pin target is L - I_p.
 
 .. list-table::
    :header-rows: 1
@@ -82,49 +82,50 @@ its ``clk`` pin, which the partition's view session records with each view:
      - Pin at FF (ps)
      - Flops at FF, from L (ps)
    * - ``u_part_0``
-     - 297.8
-     - -0.8
-     - 195.2
-     - -1.8
-   * - ``u_part_1``
-     - 300.3
-     - +1.6
-     - 197.8
-     - +0.8
-   * - ``u_part_2``
-     - 309.5
+     - 287.9
+     - +19.6
+     - 185.6
      - +10.9
-     - 198.1
-     - +1.1
+   * - ``u_part_1``
+     - 292.5
+     - +24.2
+     - 178.5
+     - +3.8
+   * - ``u_part_2``
+     - 289.6
+     - +21.4
+     - 182.2
+     - +7.5
    * - ``u_part_3``
-     - 307.7
-     - +9.1
-     - 196.6
-     - -0.4
+     - 288.5
+     - +20.3
+     - 189.4
+     - +14.7
    * - ``u_part_4``
-     - 309.8
-     - +11.2
-     - 203.2
-     - +6.2
+     - 288.8
+     - +20.6
+     - 186.6
+     - +11.9
    * - ``u_part_5``
-     - 315.7
-     - +17.1
-     - 203.2
-     - +6.2
+     - 271.6
+     - +3.4
+     - 170.3
+     - -4.4
    * - ``u_part_6``
-     - 317.2
-     - +18.6
-     - 204.7
-     - +7.7
+     - 291.4
+     - +23.2
+     - 184.2
+     - +9.5
    * - ``u_part_7``
-     - 310.9
-     - +12.3
-     - 199.3
-     - +2.3
+     - 288.5
+     - +20.2
+     - 189.2
+     - +14.6
 
-The partition flops therefore arrive within 19 ps of L at SS and within 8 ps at
-FF, on the side of a late capture, which eases hold from the spine into the
-partitions' input registers (review finding R12).
+The partition flops arrive within 25 ps of L at SS and within 15 ps at FF, all
+but one copy late. A late capture takes hold margin from the spine into the
+partitions' input registers (review finding R12). The top's timer sees this
+through the views, and hold is repaired with 25 ps in hand.
 
 
 How the trees are built
@@ -135,29 +136,29 @@ How the trees are built
   since the platform's mean clock wire is about 2.5 times as resistive, and the
   tree is routed on M4 to M7.
 - The builder treats each partition ``clk`` pin as a sink with the latest
-  register arrival of the view (``max_clock_tree_path``, about 270 ps at SS).
-  That is about 45 ps more than I_p, so it leads the pins by that much too
-  many. Right after the tree is built, one LVT ``BUFx4`` is put in front of
-  each partition pin, beside it in the spine, and marked so that repair leaves
-  it alone. The hook measures each pin at SS with placement estimates and adds
-  buffers until the pin is within half a buffer delay of L - I_p. One buffer
-  was enough for every copy.
+  register arrival of the view (``max_clock_tree_path``), which is more than
+  I_p, so it leads the pins too much. Right after the tree is built, a hook
+  measures each pin at SS on placement estimates and puts LVT buffers in front
+  of it, beside it in the spine, until the pin is as near L - I_p as a
+  ``BUFx2`` or ``BUFx4`` can bring it. The buffers are kept out of later
+  repair. Seven copies got one ``BUFx2`` and ``u_part_5`` none.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- Global-route estimates read the tree about 40 ps later and with about twice
-  the skew of the extracted layout. The figures here are the extracted ones.
+- The extracted layout reads the pins 10 to 20 ps later against L than the
+  placement estimates did, and global-route estimates read the whole tree about
+  40 ps later than extraction. The figures here are the extracted ones.
 
-``scan_en`` is buffered as a high-fanout net: 410 buffers in up to 19 levels
-drive its 5,439 sinks, with at most 139 ps of slew at a scan flop. Its paths are
-bounded to the 10 ns shift period in the layout constraints, so that timing
-repair does not chase them at 1 GHz.
+``scan_en`` is buffered as a high-fanout net: 448 buffers drive its 5,742 sinks,
+with at most 136 ps of slew at a scan flop. Its paths are bounded to the 10 ns
+shift period in the layout constraints, so that timing repair does not chase
+them at 1 GHz.
 
 
 Run
 ===
 
-The figures come from the layout run that placed the synthesis netlist of the
-top's RTL at commit d743674 with the partition views written at 05:00
-(partition GDS of 04:58), through the flow in ``flow/moab_pbuf`` with
-``PLACE_DENSITY`` 0.45 and four sites of placement padding. The flow's own timer
-reads +17.6 ps of setup and +6.9 ps of hold slack on that layout.
+The figures come from the layout run on the synthesis netlist of the top's RTL
+at commit c9f25af (the shortened allocator loop), with the partition's views
+and GDS of its routed run at 05:26, through the flow in ``flow/moab_pbuf``. The
+flow's own timer reads +7.8 ps of setup and +10.5 ps of hold slack on that
+layout.

@@ -48,6 +48,23 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, released through the reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_core.acknowledge"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+to = ["u_reg_core.access_we", "u_reg_core.access_addr", "u_reg_core.access_wdata"]
+reason = "held from before the request rises until the acknowledge is seen; the core loads them when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.acknowledge_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "loaded on the edge that raises the acknowledge and held while it is high; the register side loads it on the synchronized acknowledge"
+
 # POWER
 [power]
 mode = "func"

@@ -1,0 +1,72 @@
+# PORT BUDGETS
+# The budgets count from the mean clock arrival at the registers, which exists once the tree is built.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The tree builder leads each partition's clk pin by the latest register in its view (max_clock_tree_path),
+# which is some 45 ps more than the partition's mean register arrival at the slow corner. The partition's
+# flops would then run that much ahead of the top's. Buffers in front of each pin take it back to the
+# arrival target less the partition's mean insertion delay, at the slow corner. Each buffer is tried in
+# two sizes and kept in the one that lands nearest the pin target.
+proc slow_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    utl::error FLW 911 "No rising clk edge reaches [get_full_name $pin]."
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc delay_pin { pin cell name location } {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name \
+    -location $location]
+  [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  return $buffer
+}
+
+set insertion $::env(PARTITION_CLOCK_INSERTION)
+if { ![string is double -strict $insertion] || $insertion <= 0 } {
+  utl::error FLW 912 "PARTITION_CLOCK_INSERTION is '$insertion'; the partition's views must state its mean insertion delay."
+}
+set target [mean_clock_arrival clk slow]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "pbuf_partition" } {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  for { set count 0 } { $count < 6 } { incr count } {
+    set gap [expr { $target - $insertion - [slow_arrival $pin] }]
+    set best ""
+    set best_gap [expr { abs($gap) }]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      begin_trial
+      delay_pin $pin $cell clkdelay_${name}_$count $location
+      set left [expr { abs($target - $insertion - [slow_arrival $pin]) }]
+      end_trial -undo
+      if { $left < $best_gap } {
+        set best $cell
+        set best_gap $left
+      }
+    }
+    if { $best == "" } {
+      break
+    }
+    set_dont_touch [delay_pin $pin $best clkdelay_${name}_$count $location]
+  }
+  utl::info FLW 913 [format "%s: clk pin %.1f ps after %d buffers, target %.1f ps less insertion %.1f ps." \
+    $name [slow_arrival $pin] $count $target $insertion]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
