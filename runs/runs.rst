@@ -78,3 +78,13 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 0
      - 1,952 (41.8%)
      - :doc:`p04_partition_signoff`
+   * - t02
+     - moab_pbuf
+     - GDS, whole sign-off stopped in drc (FAIL: ir, parasitics, electrical, crossings, record)
+     - +7.8 (flow, extracted)
+     - 0
+     - +10.5
+     - 2 edges of reserve
+     - 0 (router)
+     - 5,013
+     - :doc:`t02_top_to_gds`
