@@ -19,6 +19,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Abutting copies join pt_out straight to the next copy's pt_in, with no wire between, so pt_out is loaded
+# by that pin as the partition's own view gives it, which counts the route to the lane register (22.3 fF at
+# most so far). The view also limits the slew at pt_in, to 240 ps where that route is longest, and the limit
+# moves with the route from build to build, so the drivers are held to 200 ps.
+set_load 25 [get_ports {pt_out[*]}]
+set_max_transition 200 [get_ports {pt_out[*]}]
+
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers, which the top's spine registers share. Scan
 # shift runs clk at 10 ns, and every port then takes half of it, which the floor gives.
