@@ -13,25 +13,37 @@ for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_*.li
 done
 
 # UNTIED BYPASS
-# The core bypass cell reads rst_n and test_mode and takes the synchronized reset on two pins. The second of
-# those pins is tied to 0 in a scratch copy, so that with test_mode = 0 the output is the synchronized reset
-# and rst_n.
+# The core bypass cell reads test_mode and takes the core synchronizer's output on two pins, and rst_n or its
+# complement on others. The second of the synchronizer's pins is tied to 0 in a scratch copy, so that with
+# test_mode = 0 the output is the synchronized reset and a raw form of rst_n.
 python3 - "$netlist" "$scratch/untied.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
+flop = re.search(r"^\s*\w+\s+\\u_test_control\.u_core_reset_sync\.sync_n\S*\s*\((.*?)\);", text, re.S | re.M)
+output = flop and re.search(r"\.QN?\(\s*([^()\s]+)\s*\)", flop.group(1))
+if not output:
+    sys.exit("the core synchronizer's last flop and its output are not where the case expects them")
+synchronized = {output.group(1)}
+cells = list(re.finditer(r"^(\s*(\w+)\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", text, re.S | re.M))
+# Synthesis may read the flop's output through one inverter or buffer.
+for cell in cells:
+    if re.match(r"(INV|BUF)", cell.group(2)):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", cell.group(3)))
+        if pins.get("A") == output.group(1):
+            synchronized.add(pins.get("Y"))
 found = []
-for match in re.finditer(r"^(\s*\w+\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", text, re.S | re.M):
-    pins = re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(2))
+for match in cells:
+    pins = re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))
     nets = [net for _, net in pins]
-    repeated = [net for net in set(nets) if nets.count(net) > 1 and net != "rst_n"]
-    if "rst_n" in nets and "test_mode" in nets and len(repeated) == 1:
-        found.append((match, repeated[0], pins))
+    twice = [net for net in synchronized if nets.count(net) == 2]
+    if "test_mode" in nets and len(twice) == 1:
+        found.append((match, twice[0], pins))
 if len(found) != 1:
-    sys.exit(f"{len(found)} cells read rst_n, test_mode and one other net twice, where the case expects one")
+    sys.exit(f"{len(found)} cells read test_mode and the synchronized reset ({', '.join(sorted(synchronized))}) twice, where the case expects one")
 match, net, pins = found[0]
 pin = [name for name, value in pins if value == net][-1]
-body = re.sub(rf"\.{pin}\(\s*{re.escape(net)}\s*\)", f".{pin}(1'b0)", match.group(2))
-open(sys.argv[2], "w").write(text[:match.start(2)] + body + text[match.end(2):])
+body = re.sub(rf"\.{pin}\(\s*{re.escape(net)}\s*\)", f".{pin}(1'b0)", match.group(3))
+open(sys.argv[2], "w").write(text[:match.start(3)] + body + text[match.end(3):])
 print(f"untied pin {pin} of {match.group(1).split()[1]} from {net}")
 PY
 status=0
@@ -40,7 +52,7 @@ python3 "$repo/scripts/reset_bypass_proof.py" "$scratch/untied.v" $liberty \
   > "$scratch/untied.log" 2>&1 || status=$?
 cat "$scratch/untied.log"
 grep -q '^  FAIL    bypass output .* depends on rst_n with test_mode = 0$' "$scratch/untied.log"
-grep -q '^    counterexample: test_mode=0 D=1 rst_n=[01] gives ' "$scratch/untied.log"
+grep -q '^    counterexample: test_mode=0 D=[01] rst_n=[01] gives ' "$scratch/untied.log"
 grep -q '^  proved  bypass output .* does not depend on reg_rst_n$' "$scratch/untied.log"
 grep -q '^FAIL reset bypass proof$' "$scratch/untied.log"
 [ "$status" -eq 1 ]
