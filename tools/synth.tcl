@@ -45,6 +45,11 @@ set gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
 if {[llength $gates]} { set_dont_touch $gates }
 puts "synth.tcl: [llength $gates] clock gates kept"
 
+# The reset bypass muxes stay as instantiated, so that the raw reset reaches no register while test_mode is 0.
+set bypass [get_cells -hierarchical *u_bypass_*]
+if {[llength $bypass]} { set_dont_touch $bypass }
+puts "synth.tcl: [llength $bypass] reset bypass cells kept"
+
 # SYNTHESIS
 # Layout loses time to wires, the tree and legalization that the estimate leaves out, so synthesis aims
 # paths between registers a little shorter than the constraints ask.

@@ -97,16 +97,16 @@ $(BUILD)/synth/%/eq/passed: $(BUILD)/synth/%/eq/inputs.sha256
 
 # SIMULATION
 # Every run of the bench in design.json, in the simulator, each passing only on a last line of BENCH PASS.
-# Kit cells that the RTL instantiates, such as the clock gate, take their models from tb/models.
+# Kit cells that the RTL instantiates, such as the clock gate and the reset bypass, take the kit's models.
 SIM_SEED ?= 1
 bench_files = $(call json_words,design.json,d["files"] + d["bench"]["files"])
-SIM_MODELS ?= $(filter-out $(bench_files),$(wildcard tb/models/*.sv))
+SIM_MODELS ?= $(BUILD)/verif/cells/asap7_cells.v $(filter-out $(bench_files),$(wildcard tb/models/*.sv))
 sim_files = $(SIM_MODELS) $(bench_files)
 sim_runs = $(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]'
 
 sim: $(BUILD)/sim/passed
 
-$(BUILD)/sim/inputs.sha256: FORCE
+$(BUILD)/sim/inputs.sha256: $(BUILD)/verif/cells/asap7_cells.v FORCE
 	$(call stamp,$@,$(POPPY),sim $(SIM_SEED),design.json $(sim_files))
 
 $(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
