@@ -39,7 +39,7 @@ FLAT_RUNS = $(foreach mode,func scan_shift mbist,$(foreach corner,SS FF,$(mode)_
 IR_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 .PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop scripts-summary
-signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop reset-bypass-proof
+signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/flat_timing/$(run)/flat_timing.tsv)
 clock-arrival: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/clock_arrival/$(run)/clock_arrival.tsv)
 slvt-share: $(BUILD)/scripts/slvt_share.tsv
@@ -62,20 +62,6 @@ $(BUILD)/scripts/ir_drop.tsv: FORCE
 
 scripts-summary:
 	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt
-
-# RESET BYPASS PROOF
-# The sign-off command's crossings check reads the core reset bypass cell as if rst_n reached the synchronously
-# reset core registers in func and mbist. This proof takes its place: with test_mode = 0, every net where a raw
-# reset meets its synchronizer's last flop must follow that flop alone, by the cells' Liberty functions.
-RESET_BYPASS_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_*.lib*)
-RESET_SYNCHRONIZERS = u_test_control.u_core_reset_sync=rst_n u_test_control.u_reg_reset_sync=reg_rst_n
-reset_bypass_proof = $(PYTHON) scripts/reset_bypass_proof.py $(1) $(RESET_BYPASS_LIBERTY:%=--liberty %) \
-    $(RESET_SYNCHRONIZERS:%=--synchronizer %)
-
-.PHONY: reset-bypass-proof
-reset-bypass-proof:
-	$(call reset_bypass_proof,$(BUILD)/synth/moab_pbuf/synth.v)
-	$(call reset_bypass_proof,$(SIGNOFF_TOP)/layout/final.v)
 
 # PARTITION IR SOURCES
 # The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off

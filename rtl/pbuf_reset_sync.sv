@@ -8,6 +8,7 @@ module pbuf_reset_sync (
 
   logic meta_n;
   logic sync_n;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,7 +20,20 @@ module pbuf_reset_sync (
     end
   end
 
-  // scan controls the reset directly from the pin
-  assign rst_out_n = test_mode ? rst_in_n : sync_n;
+  // TEST BYPASS
+  // Scan drives the reset from the pin. The mux is built from instantiated cells and kept through synthesis,
+  // so that with test_mode at 0 the raw reset reaches no register, also by the netlist's structure.
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (sync_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -55,9 +55,11 @@ module pbuf_test_control
   assign rq_ready = window_ready & core_rst_n & ~test_mode & ~mbist_en;
 
   // MBIST STATUS
+  // The columns leave reset a cycle apart and finish a cycle apart, so a failing partition can report before
+  // the last one is done. The fail output waits for every done.
   always_ff @(posedge clk) begin
     mbist_done <= &part_mbist_done;
-    mbist_fail <= |part_mbist_fail;
+    mbist_fail <= (&part_mbist_done) & (|part_mbist_fail);
   end
 
 endmodule
