@@ -72,7 +72,7 @@
       "+test=registers +seed=8",
       "+test=mbist +seed=9",
       "+test=mbist_fault +seed=10 +stuck_bit_256x64=17 +stuck_scope=u_part_1.g_bank[2].u_bank.u_data0",
-      "+test=mbist_fault +seed=11 +stuck_bit_128x64=63 +stuck_scope=u_part_6.g_bank[1].u_bank.u_link",
+      "+test=mbist_fault +seed=11 +stuck_bit_128x64=63 +stuck_scope=u_part_6.g_bank[1].u_bank.u_link +fault_restart",
       "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps"

@@ -60,7 +60,7 @@
       "+test=registers +seed=8",
       "+test=mbist +seed=9",
       "+test=mbist_fault +seed=10 +stuck_bit_256x64=17 +stuck_scope=u_part_0.g_bank[3].u_bank.u_data0",
-      "+test=mbist_fault +seed=11 +stuck_bit_256x64=40 +stuck_scope=u_part_0.g_bank[2].u_bank.u_data1",
+      "+test=mbist_fault +seed=11 +stuck_bit_256x64=40 +stuck_scope=u_part_0.g_bank[2].u_bank.u_data1 +fault_restart",
       "+test=mixed +seed=12"
     ],
     "timescale": "1ns/1ps",

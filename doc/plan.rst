@@ -615,6 +615,23 @@ Test
   ``STATUS[0]`` stay low. Traffic therefore cannot resume over slot caches that
   predate the test without a core reset.
 
+The testbench cannot tell the following changes of the RTL from the design at
+its ports, and the mutant check keeps them as survivors:
+
+- A clock gate that clocks a bank's write holding register or its beat-0 read
+  assembly on the falling edge. Both load from registers that hold their value
+  through the cycle, so a zero-delay simulation sees the same data, and only
+  static timing shows the half-cycle path.
+- The beat-2 read assembly loading during writes as well. Every read loads it
+  again before its return, and the partition masks a bank's return data with
+  its return valid, so the extra loads cost clock power only.
+- A bank's beat phases losing their reset. They empty within five cycles of the
+  reset reaching the partition, and a core reset lasts at least 50 ns, so only
+  a reset shorter than the minimum would show it.
+- A change of the LFSR's feedback taps. The bank that a write starts its search
+  from is not part of the interface, so the reference model accepts any idle
+  bank, and another pseudo-random sequence passes.
+
 
 Size and bank count
 ===================

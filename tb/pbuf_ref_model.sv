@@ -9,6 +9,10 @@ class pbuf_ref_model;
   // wr_addr launches two edges after the edge that accepted the cell, at the earliest
   localparam int ADDRESS_MIN_EDGES = 2;
 
+  // A bank takes a command every four edges, and wr_addr may launch at the issue edge or one later.
+  localparam int WRITE_GAP_LIMIT = 5;
+  localparam int SPARE_SLOTS     = 8;   // free slots for the slot cache to stay filled
+
   typedef struct packed {
     logic [pbuf_pkg::CELL_W-1:0]   data;
     logic [pbuf_pkg::QUEUE_W-1:0]  queue;
@@ -36,6 +40,11 @@ class pbuf_ref_model;
   // CELLS AWAITING THEIR ADDRESS
   cell_t  waiting_cell [$];
   longint waiting_edge [$];
+
+  // WRITE SPACING
+  longint previous_address_edge;
+  bit     previous_spare;       // no read outstanding and free slots left in the bank of that address
+  longint read_edge;            // the last edge that accepted a read
 
   // READS OUTSTANDING BY TAG
   bit     tag_busy [TAGS];
@@ -82,6 +91,9 @@ class pbuf_ref_model;
     newest_address = -1;
     waiting_cell.delete();
     waiting_edge.delete();
+    previous_address_edge = -1;
+    previous_spare        = 1'b0;
+    read_edge             = -1;
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_busy[tag]      = 1'b0;
       tag_contested[tag] = 1'b0;
@@ -223,6 +235,15 @@ class pbuf_ref_model;
       problem = $sformatf("wr_addr 0x%03h given out twice: it still holds a live cell", address);
     end
 
+    // A write waits only while no bank is eligible. With no read in flight since the previous address,
+    // whose bank still had free slots, that bank is eligible again four edges after its command, so a
+    // cell that was already waiting then must not wait longer.
+    if (previous_spare && read_edge < previous_address_edge && accepted <= previous_address_edge
+        && clock_edge - previous_address_edge > WRITE_GAP_LIMIT) begin
+      problem = $sformatf("wr_addr 0x%03h sampled %0d edges after the previous address, whose bank was free again after 4",
+                          address, clock_edge - previous_address_edge);
+    end
+
     // a claimed cell has been read before its slot could be handed out again
     claimed[address]   = 1'b0;
     claim_tag[address] = -1;
@@ -240,7 +261,9 @@ class pbuf_ref_model;
     if (!contested[address]) begin
       make_readable(address);
     end
-    newest_address = address;
+    newest_address        = address;
+    previous_address_edge = clock_edge;
+    previous_spare        = tags_busy == 0 && SLOTS - live_in_bank[bank_of(address)] >= SPARE_SLOTS;
     return problem;
   endfunction
 
@@ -259,6 +282,7 @@ class pbuf_ref_model;
     tag_contested[tag] = 1'b0;
     read_sequence++;
     tags_busy++;
+    read_edge = clock_edge;
     if (live[address] && !claimed[address] && !contested[address]) begin
       tag_expect_error[tag] = 1'b0;
       tag_cell[tag]         = store[address];

@@ -39,9 +39,11 @@ module pbuf_tb;
   typedef enum int {READ_LIVE, READ_FREE, READ_ANY, READ_SCRIPT} read_mode_t;
 
   // RUN ARGUMENTS
-  string test_name = "workload";
-  int    seed      = 1;
-  real   period_ns = 1.0;
+  string test_name     = "workload";
+  int    seed          = 1;
+  real   period_ns     = 1.0;
+  string fault_scope   = "";     // +stuck_scope, with +stuck_bit_256x64 and +stuck_bit_128x64
+  bit    fault_restart = 1'b0;   // +fault_restart
 
   // PORTS
   logic                      clk = 1'b0;
@@ -1223,6 +1225,14 @@ module pbuf_tb;
     refill_push(banks, 8, 1200);
     check_full("full after refill and push");
 
+    // Each bank alone: the oldest read takes the bank whenever it is idle, while the waiting write has no
+    // other eligible bank and must wait, whatever the start bank.
+    for (int index = 0; index < PRESENT_BANKS; index++) begin
+      banks = '{present_bank(index)};
+      refill_push(banks, 2, 150);
+    end
+    check_full("full after single-bank refills");
+
     read_all("full read-back");
     for (int index = 0; index < 16; index++) begin
       rq_script.push_back(random_present_address());
@@ -1759,10 +1769,99 @@ module pbuf_tb;
     check_registers(3'b001);
   endtask
 
+  // FAULT PLACEMENT
+  // One stuck-at-1 bit at a time, in the SRAMs whose path contains the scope. Bit numbers outside 0 to 63
+  // leave that macro kind without a fault.
+  task automatic place_fault(input string scope, input int data_bit, input int link_bit, input int word);
+    fakeram_256x64_fault::scope       = scope;
+    fakeram_256x64_fault::stuck_bit   = data_bit;
+    fakeram_256x64_fault::stuck_word  = word % (2 * BANK_SLOTS);
+    fakeram_256x64_fault::changes++;
+    fakeram7_128x64_fault::scope      = scope;
+    fakeram7_128x64_fault::stuck_bit  = link_bit;
+    fakeram7_128x64_fault::stuck_word = word % BANK_SLOTS;
+    fakeram7_128x64_fault::changes++;
+  endtask
+
+  // SRAM position in a partition: 3 * bank + {data 0, data 1, link}
+  function automatic string sram_scope(input int partition, input int position);
+    string memories [3] = '{"u_data0", "u_data1", "u_link"};
+    return $sformatf("u_part_%0d.g_bank[%0d].u_bank.%s", partition, position / 3, memories[position % 3]);
+  endfunction
+
+  function automatic int scope_partition(input string scope);
+    for (int start = 0; start + 7 < scope.len(); start++) begin
+      if (scope.substr(start, start + 6) == "u_part_" && scope[start + 7] inside {["0":"7"]}) begin
+        return int'(scope[start + 7] - "0");
+      end
+    end
+    return 0;
+  endfunction
+
+  // The next self-test, after mbist_en has fallen and a core reset has cleared the result. With
+  // +fault_restart the core reset comes with mbist_en still high, which restarts the test.
+  task automatic next_self_test(input bit expect_fail);
+    if (fault_restart) begin
+      core_reset(CORE_RESET_NS);
+      wait_self_test(expect_fail);
+    end else begin
+      @(negedge clk);
+      mbist_en = 1'b0;
+      cycles(MBIST_SETTLE + 4);
+      core_reset(CORE_RESET_NS);
+      wait_ready("between self-tests");
+      self_test(expect_fail);
+    end
+  endtask
+
+  // The fault of the run's arguments first, then one SRAM at a time: every position of that partition and
+  // one position in each other partition, each with a random bit and word, and last a pass with no fault.
   task automatic run_mbist_fault();
+    int partitions [$];
+    int positions [$];
+    int named;
+    int stuck_bit;
+    int word;
     power_up();
     self_test(1'b1);
     end_self_test();
+    check_registers(3'b001);
+
+    named = scope_partition(fault_scope);
+    for (int position = 0; position < 3 * BANKS_PER_PARTITION; position++) begin
+      partitions.push_back(named);
+      positions.push_back(position);
+    end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (partition != named) begin
+        partitions.push_back(partition);
+        positions.push_back($urandom_range(3 * BANKS_PER_PARTITION - 1));
+      end
+    end
+    foreach (positions[index]) begin
+      stuck_bit = $urandom_range(63);
+      word      = $urandom_range(positions[index] % 3 == 2 ? BANK_SLOTS - 1 : 2 * BANK_SLOTS - 1);
+      place_fault(sram_scope(partitions[index], positions[index]), stuck_bit, stuck_bit, word);
+      $display("fault in %s, bit %0d of word %0d", sram_scope(partitions[index], positions[index]), stuck_bit, word);
+      if (index == 0) begin
+        self_test(1'b1);
+      end else begin
+        next_self_test(1'b1);
+      end
+    end
+    place_fault("", -1, -1, 0);
+    next_self_test(1'b0);
+
+    // A fault that appears after the test has finished must not change the result it holds.
+    place_fault("", 0, 0, 2 * BANK_SLOTS - 1);
+    cycles(100);
+    place_fault("", -1, -1, 0);
+
+    @(negedge clk);
+    mbist_en = 1'b0;
+    cycles(MBIST_SETTLE + 4);
+    core_reset(CORE_RESET_NS);
+    wait_ready("after the fault passes");
     check_registers(3'b001);
   endtask
 
@@ -1841,6 +1940,17 @@ module pbuf_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
+    if ($test$plusargs("stuck_bit_")) begin
+      int data_bit;
+      int link_bit;
+      data_bit = -1;
+      link_bit = -1;
+      void'($value$plusargs("stuck_bit_256x64=%d", data_bit));
+      void'($value$plusargs("stuck_bit_128x64=%d", link_bit));
+      void'($value$plusargs("stuck_scope=%s", fault_scope));
+      place_fault(fault_scope, data_bit, link_bit, 0);
+    end
+    fault_restart = $test$plusargs("fault_restart");
     model = new();
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_measured[tag] = 1'b0;
@@ -1854,6 +1964,7 @@ module pbuf_tb;
       "errors":         limit_ns = 60000.0 * period_ns;
       "full":           limit_ns = 80000.0 * period_ns;
       "mbist":          limit_ns = 80000.0 * period_ns;
+      "mbist_fault":    limit_ns = 120000.0 * period_ns;
       default:          limit_ns = 60000.0 * period_ns + 60000.0;
     endcase
     fork
