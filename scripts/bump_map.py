@@ -40,8 +40,8 @@ def main():
                         help="centre line of the spine, um; a bump row lies on it")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=20.0, help="bump pad width, um")
-    parser.add_argument("--strap-period", type=float, default=10.0)
-    parser.add_argument("--strap-width", type=float, default=1.6)
+    parser.add_argument("--strap-period", type=float, default=5.0)
+    parser.add_argument("--strap-width", type=float, default=1.4)
     parser.add_argument("--points", type=int, default=4, help="feed points along each strap under a pad")
     args = parser.parse_args()
 

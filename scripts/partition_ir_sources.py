@@ -17,19 +17,17 @@ def number(text, pattern, what):
 
 
 # TOP GRID
-# Same-rail M7 straps lie at reference + k * period from the west edge of a partition copy, the other
-# rail half a period on. Every copy stands a whole number of periods from u_part_0 and none is mirrored
-# about a vertical axis, so every copy sees the M7 straps at the same x.
+# Same-rail M7 straps repeat at the period from the centres that the top's grid script gives for each rail,
+# counted from the west edge of a partition copy. Every copy stands a whole number of periods from u_part_0
+# and none is mirrored about a vertical axis, so every copy sees the M7 straps at the same x.
 def m7_pattern(pdn_text):
-    period = number(pdn_text, r"set period\s+([\d.]+)", "strap period")
+    period = number(pdn_text, r"set m7_period\s+([\d.]+)", "M7 strap period")
     width = number(pdn_text, r"set m7_width\s+([\d.]+)", "M7 strap width")
-    reference = number(pdn_text, r"strap_pair \[expr \{ \$column_origin \+ ([\d.]+) \}\] \$m7_width",
-                       "M7 strap reference")
+    power = number(pdn_text, r"set m7_power\s+([\d.]+)", "M7 VDD strap centre")
+    ground = number(pdn_text, r"set m7_ground\s+([\d.]+)", "M7 VSS strap centre")
     if not re.search(r"add_pdn_stripe -grid \w+ -layer M7 ", pdn_text):
         fail("the top's grid has no M7 stripes")
-    power = reference % period
-    ground = (power + period / 2) % period
-    return period, width, {"VDD": power, "VSS": ground}
+    return period, width, {"VDD": power % period, "VSS": ground % period}
 
 
 # PARTITION STRAPS
