@@ -38,8 +38,8 @@ FLAT_RUNS = $(foreach mode,func scan_shift mbist,$(foreach corner,SS FF,$(mode)_
 # The ir check runs at the typical corner, whose library gives the supply.
 IR_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
-.PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop scripts-summary
-signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop
+.PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers scripts-summary
+signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/flat_timing/$(run)/flat_timing.tsv)
 clock-arrival: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/clock_arrival/$(run)/clock_arrival.tsv)
 slvt-share: $(BUILD)/scripts/slvt_share.tsv
@@ -59,6 +59,17 @@ $(BUILD)/scripts/ir_drop.tsv: FORCE
 	@mkdir -p $(@D) && rm -f $@
 	$(PYTHON) scripts/ir_drop.py --top $(SIGNOFF_TOP)/ir --partition $(SIGNOFF_PARTITION)/ir \
 	    --liberty $(IR_LIBERTY) --figures $@
+
+# The top's DRC markers of the rules that it failed, each placed on the pins of the SRAMs inside a partition
+# copy. The sign-off command draws a black box's pins only where the top itself places the macro.
+nested-pin-markers: $(BUILD)/scripts/nested_pin_markers.tsv
+$(BUILD)/scripts/nested_pin_markers.tsv: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	$(PYTHON) scripts/nested_pin_markers.py --signoff $(SIGNOFF_TOP) \
+	    --top-def $(call layout_results,moab_pbuf)/6_final.def \
+	    --block pbuf_partition=$(call layout_results,pbuf_partition)/6_final.def \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	    --figures $@
 
 scripts-summary:
 	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt
@@ -82,3 +93,4 @@ signoff:
 	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
 	$(SIGNOFF) run signoff/moab_pbuf.toml --out $(BUILD)/signoff/moab_pbuf
 	$(MAKE) -k signoff-scripts scan-sim xcheck SCAN_STAGE=6_final; status=$$?; $(MAKE) scripts-summary; exit $$status
+

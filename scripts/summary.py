@@ -95,6 +95,12 @@ def ir_drop(folder):
             f"{float(worst['at_peak_pct']):.2f}% ({worst['rail']} {worst['copy']})", result(rows))
 
 
+def nested_pins(folder):
+    rows = table(folder / "nested_pin_markers.tsv", ["rule", "markers", "off_pins"])
+    return [(f"Top DRC markers of {row['rule']} on the partition's SRAM pins", "every marker",
+             f"{int(row['markers']) - int(row['off_pins']):,} of {int(row['markers']):,}", result([row])) for row in rows]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Table of the figures that the project's own scripts measure.")
     parser.add_argument("folder", type=Path, help="the scripts' build folder")
@@ -112,6 +118,7 @@ def main():
         ("SLVT share of cells", lambda: slvt_share(folder)),
         ("Partition utilization and plain channels", lambda: partition_floorplan(folder)),
         ("IR drop at 1.25 times peak", lambda: [ir_drop(folder)]),
+        ("Top DRC markers on the partition's SRAM pins", lambda: nested_pins(folder)),
     ]
     lines = []
     missing = []
