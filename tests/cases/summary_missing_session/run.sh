@@ -27,6 +27,7 @@ printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t44.1\t47%%, nearest of
   > "$figures/partition_floorplan.tsv"
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_5\t9.0\t3.0\t15.0\t2.143\t3\tpass\n' \
   > "$figures/ir_drop.tsv"
+printf 'rule\tmarkers\toff_pins\tverdict\nM4.W.3\t9447\t0\tpass\n' > "$figures/nested_pin_markers.tsv"
 
 status=0
 python3 "$repo/scripts/summary.py" "$figures" --modes func > "$scratch/complete.log" 2>&1 || status=$?
