@@ -94,3 +94,22 @@ signoff:
 	$(SIGNOFF) run signoff/moab_pbuf.toml --out $(BUILD)/signoff/moab_pbuf
 	$(MAKE) -k signoff-scripts scan-sim xcheck SCAN_STAGE=6_final; status=$$?; $(MAKE) scripts-summary; exit $$status
 
+# LAYOUT PICTURES
+# The routed layout of each level, drawn from its final DEF into doc/images.
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+PICTURE_LEFS_pbuf_partition = $(PLATFORM_LEFS)
+PICTURE_LEFS_moab_pbuf = $(PLATFORM_LEFS) $(BUILD)/pbuf_partition/views/pbuf_partition.lef
+# um a pixel
+PICTURE_RESOLUTION_pbuf_partition = 0.15
+PICTURE_RESOLUTION_moab_pbuf = 0.5
+
+.PHONY: pictures
+pictures: doc/images/pbuf_partition_routed.png doc/images/moab_pbuf_routed.png
+doc/images/%_routed.png: FORCE
+	DEF=$(call layout_results,$*)/6_final.def LEFS="$(PICTURE_LEFS_$*)" RESOLUTION=$(PICTURE_RESOLUTION_$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture_$*.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/picture_$*.log; exit 1; }
