@@ -88,3 +88,13 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 0 (router)
      - 5,013
      - :doc:`t02_top_to_gds`
+   * - t03
+     - both
+     - GDS, whole sign-off: partition SIGNOFF PASS, top SIGNOFF OPEN (drc, tool row)
+     - +35.1 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 31 tracks on 31 edges
+     - 0 (router); 9,195 M4.W.3 markers on SRAM pins
+     - 4,861 (top)
+     - :doc:`t03_top_signoff`
