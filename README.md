@@ -6,34 +6,46 @@ start and returns its 12-bit address, and serves tagged reads out of order from 
 A 1,024-bit pass-through bus crosses it. The block is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as
 eight hardened partitions of four banks (`pbuf_partition`) around a spine of top logic (`moab_pbuf`).
 
-![The partition after routing](doc/images/pbuf_partition_routed.png)
+![The top after routing](doc/images/moab_pbuf_routed.png)
 
-The picture is the routed partition of run p03, drawn by `scripts/layout_picture.tcl` from its DEF.
+The picture is the routed top of run t03, with the eight partition copies drawn as their abstracts, made by
+`make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition of the same run is in
+`doc/images/pbuf_partition_routed.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 1.0 GHz | setup slack +102.8 ps, hold +12.6 ps at FF (sign-off) | p03 |
-| Core clock at SS, top | 1.0 GHz | not signed off yet | t01 |
+| Core clock at SS, partition | 1.0 GHz | setup slack +87.7 ps, hold +15.3 ps (sign-off, every mode and corner) | t03 |
+| Core clock at SS, top | 1.0 GHz | setup slack +35.1 ps, hold +13.5 ps (sign-off, every mode and corner) | t03 |
+| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +1.4 ps (every mode at SS and FF) | t03 |
 | Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench |
 | Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench |
-| Partition cells | 22,000 (estimate) | 7,920 at synthesis | s01, p03 |
-| Top cells of its own | 14,000 (estimate) | 18,165 at synthesis | s01 |
-| Partition utilization | 47% | 41.8% (sign-off) | p03 |
-| SLVT share | at most 35% | partition 0.8% | p03 |
-| Static IR drop in the partition | 0.6% of the 3% budget | 0.405% VDD, 0.347% VSS at the workload's power | p03 |
-| Static IR drop at 1.25 times peak, whole block | at most 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top not run yet | p04 |
+| Partition cells | 22,000 (estimate) | 7,806 at synthesis | t03 |
+| Top cells of its own | 14,000 (estimate) | 18,490 at synthesis | t03 |
+| Partition utilization | 47% | 42.0% | t03 |
+| SLVT share | at most 35% | partition 3.2%, top 0.0% | t03 |
+| Static IR drop in the partition | 0.6% | 0.40% VDD, 0.51% VSS at the workload's power | t03 |
+| Static IR drop in the top | 1.8% | 1.54% VDD, 1.40% VSS at the workload's power | t03 |
+| Static IR drop at 1.25 times peak, whole block | at most 3% per rail | 2.44% (VDD, u_part_4) | t03 |
+| Port registers from the clock arrival target | within 30 ps | top 21.3 ps; partitions 9.7 to 24.8 ps, but u_part_5 38.0 ps | t03 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF OPEN (drc) | t03 |
 
-The figures come from the runs named, recorded in `runs/`, on the commit that added each record. The SRAM
-views are typical only, so every figure on a path through an SRAM is an estimate.
+The figures come from run t03, recorded in `runs/t03_top_signoff.rst` and `runs/signoff.csv` at commit
+6abad3b and later. The SRAM views are typical only, so every figure on a path through an SRAM is an estimate.
 
 ## Status
 
-The partition is routed to GDS and its whole sign-off gives SIGNOFF PASS (run p04). The top is
-being carried through its clock tree and routing. The design is not signed off. What is open stands in
-`signoff/pending`.
+Both levels are routed to GDS. The partition's whole sign-off gives SIGNOFF PASS. The top's gives SIGNOFF
+OPEN: every check passes but drc, which fails rule M4.W.3 on 9,195 via enclosures that stand on the SRAMs'
+power pins inside the partition copies. The sign-off command draws a black box's pins only where the top
+itself places the macro, so this item stands in `signoff/pending` with a 'tool:' reason, and
+`make nested-pin-markers` places every marker on such a pin. The design is not signed off. Also open: the
+registers of one partition copy (u_part_5) reach the clock 38.0 ps after the arrival target, against 30 ps.
+Every open item stands in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen as of run t03. The floorplan uses a partition outline of 150 x 150 um and a
+top die of 640.008 x 456.84 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -45,8 +57,10 @@ It runs the sign-off command's function checks (lock, design, bench, mutants) at
 equivalence, the partition's flow through placement with the project's layout checks and the equivalence of
 its netlist, the early sign-off of both levels, and the failing cases of the project's own checks.
 
-Other targets: `make synth`, `make eqcheck`, `make layout-pbuf_partition`, `make layout-moab_pbuf`.
-The build folder is `build/`.
+Other targets: `make synth`, `make eqcheck`, `make layout-pbuf_partition`, `make layout-moab_pbuf`,
+`make signoff` (both levels from the committed files to GDS, the sign-off command on each, then the
+project's own scripts), `make -k signoff-scripts` with `make scripts-summary`, `make scan-sim`,
+`make xcheck` and `make pictures`. The build folder is `build/`.
 
 ## Tools
 
