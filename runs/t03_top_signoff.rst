@@ -115,3 +115,11 @@ The shift simulation through every chain of both final netlists, ending with bot
 of the reset values, passes (``make scan-sim SCAN_STAGE=6_final``: 36 chains and 5,719 scan flops at the
 top), and so does the four-state check on the RTL and the synthesized netlist (``make xcheck``). The clock
 figures were not taken at the typical corner.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit 6abad3b rebuilt both levels to GDS and ran the sign-off command
+and the scripts. The partition gave SIGNOFF PASS and the top SIGNOFF OPEN (drc only), each with the record
+check comparing its figures with ``runs/signoff.csv`` and passing, so the layouts repeat exactly. The
+scripts gave the same table as above, and make exited 2 on the one listed miss (u_part_5, 38.0 ps).
