@@ -652,3 +652,11 @@ the estimate, not the design, was high. At placement the partition fills 40.7%
 of its outline (run p02). The 150 x 150 um outline is still the bump-grid outline
 nearest 47%: 100 x 150 um would be 61.5% and 150 x 200 um 30.4%. No logic is
 added to reach a size.
+
+The partition's planned size was then corrected to its first synthesis
+(7,763 cells, run s01), and its ceiling in the locked limits is 16,000, about
+twice that. The top keeps its estimate of 14,000 cells of its own and a
+ceiling of 28,000, twice the estimate. Together the planned sizes come to
+about 8 x 7,763 + 14,000 = 76,000 cells, against the original estimate of
+about 190,000. The as-placed count of all levels together is given with each top
+run as the sign-off figure ``all_levels_cells``.

@@ -79,3 +79,7 @@ min = 95.0
 [[goal]]
 figure = "bench_idle_read_latency"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 292382

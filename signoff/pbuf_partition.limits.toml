@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 16000
 
 [limits]
 ir_drop_pct = 0.6
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 22500
