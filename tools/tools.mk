@@ -9,8 +9,14 @@ PYTHON ?= python3
 TOOL_THREADS ?= 4
 BUILD ?= build
 
-.PHONY: synth eqcheck sim layout tool-versions FORCE
+.PHONY: synth equivalence sim layout tool-versions tools-installed FORCE
 FORCE:
+
+# The tools that the targets below call, each of which must be on the path.
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
+tools-installed:
+	@missing=""; for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	    if [ -n "$$missing" ]; then echo "missing commands:$$missing"; exit 1; fi
 
 tool-versions:
 	@$(GATESYN) --version
@@ -81,8 +87,8 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 
 # EQUIVALENCE
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs in eq/.
-eqcheck: eqcheck-pbuf_partition eqcheck-moab_pbuf
-eqcheck-%: $(BUILD)/synth/%/eq/passed ;
+equivalence: equivalence-pbuf_partition equivalence-moab_pbuf
+equivalence-%: $(BUILD)/synth/%/eq/passed ;
 
 $(BUILD)/synth/%/eq/inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
 	$(call stamp,$@,$(EQCHECK),eqcheck $*,$(BUILD)/synth/$*/eqcheck.yaml $(BUILD)/synth/$*/eq/synth.v \
@@ -159,7 +165,7 @@ ALL_VT_LIBS = $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_2
         $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 comma := ,
 
-eqcheck-layout-%: $(BUILD)/synth/%/synth.v
+equivalence-layout-%: $(BUILD)/synth/%/synth.v
 	rm -rf $(BUILD)/eq_layout/$* && mkdir -p $(BUILD)/eq_layout/$*/eq
 	cp -r $(BUILD)/synth/$*/eq/stages $(BUILD)/eq_layout/$*/eq/
 	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER*} %s\n' \
