@@ -10,7 +10,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The bench with its coverage and mutants at both levels, synthesis and equivalence, the four-state check,
 # the partition's flow through placement with its checks, scan shift and the equivalence of its netlist, the
 # early sign-off of every level, and the failing cases of the project's own checks.
-ci: function synth eqcheck xcheck ci-layout early cases
+ci: tools-installed function synth equivalence xcheck ci-layout early cases
 
 function: $(LEVELS:%=function-%)
 function-%:
@@ -18,7 +18,7 @@ function-%:
 
 ci-layout:
 	$(MAKE) layout-pbuf_partition LAYOUT_TARGET=place
-	$(MAKE) check-stage-pbuf_partition check-placement-pbuf_partition eqcheck-layout-pbuf_partition
+	$(MAKE) check-stage-pbuf_partition check-placement-pbuf_partition equivalence-layout-pbuf_partition
 	$(MAKE) scan-sim-pbuf_partition
 	$(MAKE) def-pbuf_partition
 
@@ -85,11 +85,11 @@ ir-sources-pbuf_partition:
 # Every level from the committed files to GDS, the sign-off command on each, then the project's own scripts.
 # The partition comes first, since the top takes its views, GDS and sign-off run.
 signoff:
-	$(MAKE) synth-pbuf_partition eqcheck-pbuf_partition
+	$(MAKE) synth-pbuf_partition equivalence-pbuf_partition
 	$(MAKE) layout-pbuf_partition LAYOUT_TARGET=finish
 	$(MAKE) views-pbuf_partition
 	$(SIGNOFF) run signoff/pbuf_partition.toml --out $(BUILD)/signoff/pbuf_partition
-	$(MAKE) synth-moab_pbuf eqcheck-moab_pbuf
+	$(MAKE) synth-moab_pbuf equivalence-moab_pbuf
 	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
 	$(SIGNOFF) run signoff/moab_pbuf.toml --out $(BUILD)/signoff/moab_pbuf
 	$(MAKE) -k signoff-scripts scan-sim xcheck SCAN_STAGE=6_final; status=$$?; $(MAKE) scripts-summary; exit $$status

@@ -51,5 +51,5 @@ Consequences
   check allows 1.5 times them. We hold synthesis to the requirements' figures in our own records and list the
   difference in ``signoff/pending``.
 
-Equivalence of both netlists with the RTL was proved (``make eqcheck``), with the partitions as boxes at the
+Equivalence of both netlists with the RTL was proved (``make equivalence``, the target then named after the checker), with the partitions as boxes at the
 top.

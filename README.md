@@ -57,7 +57,7 @@ It runs the sign-off command's function checks (lock, design, bench, mutants) at
 equivalence, the partition's flow through placement with the project's layout checks and the equivalence of
 its netlist, the early sign-off of both levels, and the failing cases of the project's own checks.
 
-Other targets: `make synth`, `make eqcheck`, `make layout-pbuf_partition`, `make layout-moab_pbuf`,
+Other targets: `make synth`, `make equivalence`, `make layout-pbuf_partition`, `make layout-moab_pbuf`,
 `make signoff` (both levels from the committed files to GDS, the sign-off command on each, then the
 project's own scripts), `make -k signoff-scripts` with `make scripts-summary`, `make scan-sim`,
 `make xcheck` and `make pictures`. The build folder is `build/`.
