@@ -74,6 +74,14 @@ $(BUILD)/scripts/nested_pin_markers.tsv: FORCE
 scripts-summary:
 	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt
 
+# BUMP MAP
+# The top's bump checkerboard: the feed points for the flow and the sign-off configuration, the table of bump
+# centres and its picture, all from the script's defaults. Rerun when the floorplan or the bump pitch changes.
+.PHONY: bump-map
+bump-map:
+	$(PYTHON) scripts/bump_map.py flow/moab_pbuf/bumps.txt --sources signoff/moab_pbuf.bumps.toml \
+	    --table doc/bump_map.csv --picture doc/images/bump_map.png
+
 # PARTITION IR SOURCES
 # The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off
 # configuration's included file. Rerun when the top's strap pattern changes.
