@@ -82,6 +82,16 @@ bump-map:
 	$(PYTHON) scripts/bump_map.py flow/moab_pbuf/bumps.txt --sources signoff/moab_pbuf.bumps.toml \
 	    --table doc/bump_map.csv --picture doc/images/bump_map.png
 
+# IR MAPS
+# Each rail's drop at 1.25 times peak from the voltage files of both sign-off runs, drawn into doc/images: the
+# whole top with the partition's own drop added inside each copy, and the partition fed at its own points. RUN
+# names the run in the pictures (make ir-maps RUN=t03).
+.PHONY: ir-maps
+ir-maps:
+	$(if $(RUN),,$(error give RUN, the run that the sign-off folders hold))
+	$(PYTHON) scripts/ir_map.py --top $(SIGNOFF_TOP)/ir --partition $(SIGNOFF_PARTITION)/ir \
+	    --partition-sources signoff/pbuf_partition.sources.toml --liberty $(IR_LIBERTY) --run $(RUN) --output doc/images
+
 # PARTITION IR SOURCES
 # The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off
 # configuration's included file. Rerun when the top's strap pattern changes.

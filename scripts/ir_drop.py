@@ -49,13 +49,20 @@ def rows(path, columns):
     return found
 
 
-def drops(path, supply, ground):
-    """{instance: worst drop in volts} from a voltage file. The solver escapes brackets in names."""
-    worst = {}
+def pin_drops(path, supply, ground):
+    """(instance, x, y, drop in volts) of every pin in a voltage file. The solver escapes brackets in names."""
+    found = []
     for where, row in rows(path, VOLTAGE_COLUMNS):
         volts = number(row[5], where)
-        drop = volts if ground else supply - volts
-        name = row[0].replace("\\", "")
+        found.append((row[0].replace("\\", ""), number(row[3], where), number(row[4], where),
+                      volts if ground else supply - volts))
+    return found
+
+
+def drops(path, supply, ground):
+    """{instance: worst drop in volts} from a voltage file."""
+    worst = {}
+    for name, _, _, drop in pin_drops(path, supply, ground):
         worst[name] = max(drop, worst.get(name, -math.inf))
     return worst
 

@@ -1,0 +1,3 @@
+library (corner_stub) {
+  nom_voltage : 0.70;
+}
