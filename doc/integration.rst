@@ -2,204 +2,407 @@
 Moab-PBUF integration notes
 ===========================
 
-Moab-PBUF (``moab_pbuf``) is delivered as a hard block, one for each 200G port
-group of the traffic manager. It holds eight copies of the hardened partition
-``pbuf_partition``. Signals route on M1 to M7 and power on M8 and M9, which the
-block feeds from its bumps. The block uses all layers up to M9, and the chip
-routes nothing across it. Its outline, placements and grid are derived in the
-Moab-PBUF design specification, sections Floorplan and Power grid, and its
-ports and protocols are given in the Moab-PBUF interface specification.
+Moab-PBUF (``moab_pbuf``) is a hard block, one for each 200G port group of the
+traffic manager. It holds eight copies of the hardened partition
+``pbuf_partition`` (``u_part_0`` to ``u_part_7``) around a spine of top logic,
+runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
+its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
+specification, and its floorplan and grid are derived in the Moab-PBUF design
+specification, sections Floorplan and Power grid. All figures below come from
+run t03, the last run of both levels to GDS and sign-off.
 
 
-Neighbours
-==========
+Outline
+=======
 
-.. list-table::
-   :header-rows: 1
+The die and the core are both 640.008 x 456.84 um, with the origin at the
+lower-left corner. The width is a whole number of placement sites (0.054 um)
+and the height a whole number of rows (0.27 um). All figures in these notes are
+for the block placed in R0. Each partition is 150 x 150 um, and the west and
+east margins (19.968 and 20.040 um) hold the port buffers.
 
-   * - Interface
-     - Ports
-     - Neighbour
-     - Side
-   * - write, cell address, read request
-     - ``wr_*``, ``wr_addr_valid``, ``wr_addr``, ``rq_*``
-     - queue manager
-     - west
-   * - read data
-     - ``rd_*``
-     - egress assembler
-     - east
-   * - pass-through in
-     - ``pt_in``
-     - ingress parser
-     - west
-   * - pass-through out
-     - ``pt_out``
-     - egress scheduler
-     - east
-   * - register port
-     - ``reg_*``
-     - control plane
-     - west
-   * - clocks, resets, test
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``test_mode``,
-       ``scan_*``, ``mbist_*``
-     - chip clock, reset and test control
-     - west
+==============================  =============================  ===========
+Instance or region              Lower-left corner (um)         Orientation
+==============================  =============================  ===========
+``u_part_0`` to ``u_part_3``    (19.968 + 150p, 0)             R0
+``u_part_4`` to ``u_part_7``    (19.968 + 150(p - 4), 306.84)  MX
+spine                           y = 150 to 306.84
+==============================  =============================  ===========
 
 
 Pins
 ====
 
-All signal pins are on M4, on the west and east edges. There are 1,498 on the
-west edge and 1,307 on the east edge, and none on the north and south edges.
-The bands below are in block coordinates from the lower-left corner.
+All 2,805 signal pins are on M4, 1,498 on the west edge and 1,307 on the east
+edge. The north and south edges have none. The table gives the span of the pin
+centres in run t03, in block coordinates.
 
-.. list-table::
-   :header-rows: 1
+======================  ====  ==================  =============================
+Ports                   Edge  Centres (y, um)     Neighbour
+======================  ====  ==================  =============================
+``pt_in[511:0]``        west  109.932 to 148.476  ingress parser
+``pt_in[1023:512]``     west  308.364 to 346.908  ingress parser
+``pt_out[511:0]``       east  109.932 to 148.476  egress scheduler
+``pt_out[1023:512]``    east  308.364 to 346.908  egress scheduler
+``rd_*``                east  207.372 to 234.444  egress assembler
+``wr_*``, ``rq_*``      west  152.076 to 304.812  queue manager
+``reg_*``               west  152.076 to 304.812  control plane
+clocks, resets, test    west  152.076 to 304.812  chip clock, reset and test
+======================  ====  ==================  =============================
 
-   * - Ports
-     - Edge
-     - Band (y, um)
-   * - ``pt_in[511:0]``
-     - west
-     - 108.7 to 150 (south row)
-   * - ``pt_in[1023:512]``
-     - west
-     - 306.84 to 348.1 (north row)
-   * - ``pt_out[511:0]``
-     - east
-     - 108.7 to 150
-   * - ``pt_out[1023:512]``
-     - east
-     - 306.84 to 348.1
-   * - ``rd_*``
-     - east
-     - 152 to 304.84 (spine)
-   * - all other ports
-     - west
-     - 152 to 304.84
+``pt_in[i]`` and ``pt_out[i]`` stand at the height of the partition lane pin
+that they connect to, so the parser's and the scheduler's lane wiring can run
+straight on the same tracks. The other pins are placed within the band from 152 to 304.84
+um, and the LEF abstract gives each position.
 
-``pt_in[i]`` and ``pt_out[i]`` stand at the same height, which lets the
-parser's and the scheduler's lane wiring run straight on the same tracks.
+
+Clocks and arrival target
+=========================
+
+``clk`` and ``reg_clk`` are asynchronous to each other. ``clk`` runs at 1.0 ns
+in the ``func`` and ``mbist`` modes and at 10 ns in ``scan_shift``, and
+``reg_clk`` at 10 ns in every mode. The block synchronizes every signal that
+crosses between them.
+
+The block's port registers, its spine registers and the partitions' flops share
+one clock arrival target L after the ``clk`` pin (Moab-PBUF design
+specification, section Clock tree and arrival target). ``reg_clk`` has its own.
+
+===========  ======  ===========  =============================
+Clock        Corner  Target (ps)  Mean over every register (ps)
+===========  ======  ===========  =============================
+``clk``      SS      537.3        550.2
+``clk``      TT      407.8        not measured
+``clk``      FF      334.5        338.4
+``reg_clk``  SS      66.8         66.8
+``reg_clk``  TT      48.5         not measured
+``reg_clk``  FF      38.0         38.0
+===========  ======  ===========  =============================
+
+The target column is the mean register clock arrival that the sign-off of run
+t03 measured in each corner, the same in all three modes, and every port delay
+counts from it. The last column is the clock arrival script of run t03,
+taken over every register of the flat design, the partitions' flops included,
+at SS and FF only. The top's 883 port registers lie within 21.3 ps of that mean
+at SS and 16.2 ps at FF (Moab-PBUF top clock notes, section Arrival target).
+
+Each port delay counts from a reference clock edge that reaches the neighbour's
+register L after the edge at the block's ``clk`` pin. An input budget is the
+latest time after that edge at which the chip may deliver data to the pin. An
+output budget is the time that the chip may take from the pin to its capturing
+register, setup included. All minimum delays are 0. The chip must therefore
+balance its tree so that the neighbours' registers on these interfaces are
+clocked L after the block's ``clk`` pin, in each corner. If it clocks them at
+the pin instead, every output path loses L of setup time and every input path L
+of hold margin.
+
+The chip's tree builder must take L as the insertion delay of the block's
+``clk`` pin. A timing view's clock tree delay for the pin is the latest
+register's arrival, which is later than L, and a builder that uses it leads the
+pin too far. Inside the top this happened with the partitions' pins (Moab-PBUF
+top clock notes, section How the trees are built).
+
+
+Port budgets
+============
+
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
-load. A stronger load or a weaker driver needs a buffer outside the block.
+load. A heavier load or a weaker driver needs a buffer outside the block. In
+``scan_shift`` every port takes 40% of its 10 ns clock.
 
+====  =======  ===========  ==========  ========================================
+Dir   Clock    func, mbist  scan_shift  Ports
+====  =======  ===========  ==========  ========================================
+in    clk      550 ps       4.0 ns      ``wr_valid``, ``wr_data``, ``wr_queue``,
+                                        ``wr_length``, ``wr_sop``, ``wr_eop``,
+                                        ``rq_valid``, ``rq_addr``, ``rq_tag``
+out   clk      500 ps       4.0 ns      ``wr_ready``, ``rq_ready``,
+                                        ``wr_addr_valid``, ``wr_addr``
+out   clk      400 ps       4.0 ns      ``rd_*``
+in    clk      450 ps       4.0 ns      ``pt_in``
+out   clk      450 ps       4.0 ns      ``pt_out``
+in    reg_clk  4.0 ns       4.0 ns      ``reg_req``, ``reg_we``, ``reg_addr``,
+                                        ``reg_wdata``
+out   reg_clk  4.0 ns       4.0 ns      ``reg_ack``, ``reg_rdata``
+in    clk      400 ps       4.0 ns      ``test_mode``, ``scan_en``,
+                                        ``mbist_en``, ``scan_in[34:0]``
+out   clk      400 ps       4.0 ns      ``mbist_done``, ``mbist_fail``,
+                                        ``scan_out[34:0]``
+both  reg_clk  4.0 ns       4.0 ns      ``scan_in[35]``, ``scan_out[35]``
+====  =======  ===========  ==========  ========================================
 
-Clocks
-======
-
-The block's port registers, the spine flops and the partitions' flops share one
-clock arrival target, L after the ``clk`` pin (Moab-PBUF design specification,
-section Clock tree and arrival target). The port budgets in the interface
-specification count from a clock with that latency. Integration must therefore
-balance the chip tree so that the neighbours' registers on these interfaces are
-clocked L after the block's ``clk`` pin.
-
-- Give the chip's tree builder L as the insertion delay of the block's ``clk``
-  pin, for each corner. The clock notes of the block's layout runs record L and
-  the measured skew for each corner and mode.
-- The block's Liberty arcs count from the ``clk`` pin and include L. A chip
-  timer that reads these views sees the same paths as the block's sign-off.
-- ``reg_clk`` works the same way, with a separate arrival target, for the
-  register port.
-- ``clk`` and ``reg_clk`` are asynchronous to each other. The block
-  synchronizes all signals that cross between them, and its SDC declares the
-  crossings.
+``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
+ns from the pin to the synchronizers, and they have no hold check. The test
+inputs are constant by case analysis in the modes that do not use them. At the
+sign-off of run t03 the block met every budget with a worst setup slack of
++35.1 ps and a worst hold slack of +13.5 ps over every mode and corner.
 
 
 Resets
 ======
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the
-block. The chip's reset control must give the sequences of the interface
-specification, section Resets.
+``rst_n`` resets the core domain and the partitions, and ``reg_rst_n`` the
+register domain. Each is asserted asynchronously and released through a
+two-flop synchronizer. Both clocks must run while either reset is low.
 
-- After power-up and after scan, both resets are required, and ``rst_n`` may be
-  released only once ``reg_rst_n`` has cleared the register side. Both clocks
-  must run throughout.
-- After MBIST, a core reset alone is required.
-- Each reset must last at least its stated minimum.
-- A core reset discards all accepted requests, the cell addresses given out and
-  the reads in flight. The queue manager and the egress assembler must flush
-  their records of the block's traffic with it.
+=============  ===========  ===============================================
+Reset          Minimum low  Release
+=============  ===========  ===============================================
+``rst_n``      50 ns        second ``clk`` edge, then one more register per
+                            spine column to each partition
+``reg_rst_n``  40 ns        second rising ``reg_clk`` edge
+=============  ===========  ===============================================
+
+After power-up and after scan, the chip's reset control must give both resets:
+
+1. Drive ``test_mode`` and ``scan_en`` low, with both clocks running.
+2. Assert ``rst_n`` and ``reg_rst_n``, in either order.
+3. Release ``rst_n`` only after ``reg_rst_n`` has been low across at least two
+   rising edges of ``reg_clk``. This clears a register request that scan may
+   have left, before the core can act on it.
+4. Hold each reset for at least its minimum. The releases may come in either
+   order.
+
+After MBIST a core reset alone is enough. The sequences and what each reset
+discards are given in the Moab-PBUF interface specification, section Resets.
+For the neighbours this means:
+
+- ``wr_ready`` and ``rq_ready`` fall within 1.0 ns of ``rst_n`` falling.
+- A core reset discards the accepted cells, the cell addresses given out and the
+  reads in flight. The queue manager and the egress assembler must flush their
+  records of the block's traffic with it.
+- After ``rst_n`` rises, the readies and ``STATUS[0]`` stay low for 128 to 200
+  ``clk`` cycles while every bank rebuilds its free list. The queue manager
+  waits for the readies and needs no timer.
 - The pass-through lanes keep running through both resets, and the parser and
-  the scheduler need not take part.
-- The block's ready outputs stay low after a core reset until it has
-  initialized. The queue manager needs no timer for this.
+  the scheduler take no part.
 
 
-Test
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``:
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` valid, and holds them until ``reg_ack`` is high.
+2. The block performs the access in the core domain and raises ``reg_ack``. For
+   a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new request may start once the requester has
+   sampled ``reg_ack`` low.
+
+While the core is out of reset, ``reg_ack`` rises within 8 ``reg_clk`` cycles
+of ``reg_req`` being sampled high and falls within 8 cycles of it being sampled
+low. An access to a core register during a core reset waits and completes after
+it. The registers are listed in the Moab-PBUF interface specification, section
+Register map, where ``STATUS`` holds ready, ``mbist_done`` and ``mbist_fail`` in
+bits 0 to 2.
+
+
+Scan
 ====
 
-- Chip test control connects the block's chains (``scan_in`` and ``scan_out``,
-  one of them on ``reg_clk``) to its scan channels and shifts them at the rate
-  that the interface specification allows.
-- ``test_mode`` bypasses the block's reset synchronizers, and the chip drives
-  the block's resets directly during scan capture.
-- For the memory test, chip test control raises ``mbist_en`` with the block
-  idle, waits for ``mbist_done``, reads ``mbist_fail`` (also in ``STATUS``),
-  lowers ``mbist_en`` and then gives a core reset.
+The block has 36 mux-D chains, which chip test control connects to its scan
+channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
+pins are in the west band. The lengths come from the chain tables of both final
+netlists of run t03, whose shift simulation passed.
+
+================  =================================  =======  =====  =======
+Chains            Contents                           Clock    Flops  Inverts
+================  =================================  =======  =====  =======
+4p and 4p+2       chains 0 and 2 of ``u_part_p``     clk      743    yes
+4p+1 and 4p+3     chains 1 and 3 of ``u_part_p``     clk      744    no
+32 and 33         top                                clk      1,878  no
+34                top                                clk      1,877  yes
+35                top, ``reg_clk`` domain            reg_clk  86     no
+================  =================================  =======  =====  =======
+
+That is 29,511 scan flops, 5,719 of them in the top, and a load takes 1,878
+shift cycles (18.8 us at 100 MHz). The scan flops have only an inverted output,
+so a chain with an odd number of flops inverts.
+
+- ``test_mode`` is high through the whole scan test. It bypasses both reset
+  synchronizers, so that ``rst_n`` and ``reg_rst_n`` act directly, and it holds
+  ``wr_ready`` and ``rq_ready`` low. The other outputs follow the chain
+  contents, and the neighbours must ignore them. ``mbist_en`` stays low.
+- ``scan_en`` high shifts and low captures. Both clocks run at 100 MHz at most,
+  for shift and for capture.
+- After scan, both resets follow as in the section Resets.
+
+In the ``scan_shift`` timing mode, ``test_mode`` is held at 1 and ``mbist_en``
+at 0 by case analysis, and ``scan_en`` is left free with its input budget (4.0
+ns), so that shift, capture and the enable's own transitions are all timed.
+Capture runs at the 100 MHz test clock. ``scan_en`` reaches 5,742 sinks through
+448 buffers of the block's own tree.
 
 
-Power and bumps
-===============
+Memory test
+===========
 
-The block has one supply pair, VDD and VSS. Power enters only through its
-bumps, a VDD/VSS checkerboard at a 50 um pitch whose positions and rails are in
-the bump map. The floorplan script writes the map and it is kept with the
-scripts. Integration must place the block so that the package's bump grid
-passes through these positions with the same VDD and VSS phase.
+Each partition runs March C- on its 12 SRAMs in parallel, and the top combines
+the eight results. Chip test control runs it as follows:
 
-The block's share of the static IR limit covers the drop from its bumps to its
-cells, at both levels. Drop in the package and outside the bumps is not part of
-it. The block's power comes from the workload run of its testbench, and the IR
-maps are reported for each rail, and at the top for each placement.
+1. Bring the core out of reset and let it go idle, with every accepted cell's
+   address out and every accepted read returned. ``test_mode`` is low.
+2. Raise ``mbist_en``. The readies fall, and ``wr_addr_valid`` and ``rd_valid``
+   stay low.
+3. Wait for ``mbist_done``, which rises within 3,000 ``clk`` cycles.
+4. Read ``mbist_fail`` while ``mbist_done`` is high (also ``STATUS[2:1]``).
+5. Lower ``mbist_en``.
+6. Give a core reset (``rst_n`` low for at least 50 ns) and wait for the
+   readies.
+
+The test destroys the stored cells, so the core reset in step 6 is required,
+and the readies stay low until it has finished. It may also come before step 5,
+since the free-list sweep waits until ``mbist_en`` and ``test_mode`` are both
+low, but it then restarts the test until ``mbist_en`` falls. The ``mbist``
+timing mode times the engines at 1.0 GHz, with ``mbist_en`` at 1 and
+``scan_en`` and ``test_mode`` at 0.
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. The power below is the sign-off of
+run t03 in ``func`` mode over the testbench's workload window (6,000 ns of a
+write and a read in each cycle, with random data and every lane bit toggling),
+at TT with the TT parasitics and a 0.70 V supply. The workload is taken as the
+peak, and the IR limit applies at 1.25 times it.
+
+=====  =============  ============  =============  ============
+Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
+=====  =============  ============  =============  ============
+VDD    596.6          852           745.7          1,065
+VSS    596.6          852           745.7          1,065
+=====  =============  ============  =============  ============
+
+Of the 596.6 mW, the top's own cells take 29.0 mW and each partition copy 70.9
+mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
+10.8 mV (1.54%) on VDD and 9.8 mV (1.40%) on VSS in the top, from the bumps to
+the partitions' feed points, and 2.8 mV (0.40%) on VDD and 3.6 mV (0.51%) on
+VSS inside a partition. Drop in the package is not part of these figures.
+
+The table gives each placement's drop at 1.25 times peak, which is 1.25 times
+the sum of the top's drop at that copy and the partition's own drop. It comes
+from run t03, and the limit is 3% of 0.70 V on each rail.
+
+============  ==========  ==========  ==========  ==========
+Copy          VDD top     VDD at      VSS top     VSS at
+              (mV)        1.25x (%)   (mV)        1.25x (%)
+============  ==========  ==========  ==========  ==========
+``u_part_0``  10.351      2.353       6.537       1.807
+``u_part_1``  7.647       1.870       9.144       2.273
+``u_part_2``  10.333      2.349       6.522       1.805
+``u_part_3``  7.646       1.870       9.126       2.270
+``u_part_4``  10.814      2.435       7.117       1.911
+``u_part_5``  8.066       1.945       9.784       2.387
+``u_part_6``  10.789      2.431       7.100       1.908
+``u_part_7``  8.049       1.942       9.678       2.368
+============  ==========  ==========  ==========  ==========
+
+The partition's own drop is 2.824 mV on VDD and 3.585 mV on VSS in every copy.
+The worst placement is ``u_part_4`` on VDD, at 2.44%.
+
+
+Bumps and layers
+================
+
+Power enters only through 108 bumps, 54 on each rail, in a VDD/VSS checkerboard
+at a 50 um pitch. The bump map table lists the name, rail and position of each
+bump, and the bump map picture draws them over the outline.
+
+- Nine rows, lettered A to I from the south at y = 28.42 + 50i um. Row E lies on
+  the spine centre line (y = 228.42 um).
+- Twelve columns, numbered 1 to 12 from the west at x = 44.968 + 50j um, which
+  puts three columns over each partition column.
+- Bump (row i, column j) is VDD when i + j is even. A1 is VDD.
+- Each pad, taken as 20 um square, feeds the M9 straps of its own rail under
+  it.
+
+The package's bump grid must pass through these positions with the same VDD and
+VSS phase.
+
+The block's signals route on M7 and below, and M8 and M9 carry only its supply
+mesh. The chip routes nothing across the outline on any layer up to M9. It
+reaches the block only at the M4 edge pins and through the bumps.
+
+=====  ===================================================================
+Layer  Use in the block
+=====  ===================================================================
+M1     cell rails, VDD and VSS on every row
+M2     cell rails and signals
+M3-M6  signals, and inside the partitions the M5 and M6 straps
+M7     signals, and a VDD/VSS strap pair every 10 um (0.544 um wide)
+M8     horizontal VDD/VSS straps, 1.4 um wide, alternating every 2.5 um
+M9     vertical VDD/VSS straps, 1.4 um wide, alternating every 2.5 um,
+       which are the supply pins and take the bumps
+=====  ===================================================================
 
 
 Hand-off views
 ==============
 
-``make`` builds all views from a clean checkout. None of them is kept in the
-repository.
+``make handoff`` builds the views of each level into ``build/handoff/moab_pbuf``
+and ``build/handoff/pbuf_partition``. None of them is kept in the repository.
 
-.. list-table::
-   :header-rows: 1
+================  ==================  ======================================
+View              Corners or modes    Notes
+================  ==================  ======================================
+GDS                                   the top's is merged with the eight
+                                      partition copies
+LEF abstract                          pins, supply pins and obstructions
+Liberty           SS, TT, FF          each written in a session with its
+                                      corner alone, from an SDC without a
+                                      driving cell on the clock port
+Verilog netlist                       final routed netlist with the chains
+                                      stitched
+SPEF              SS, TT, FF          the partition's is read once for each
+                                      copy
+SDC               func, scan_shift,   standalone, with every port delay and
+                  mbist               the arrival target as numbers
+``files.sha256``                      SHA-256 of every file in the folder
+================  ==================  ======================================
 
-   * - View
-     - Levels
-     - Corners or modes
-     - Notes
-   * - GDS
-     - ``moab_pbuf`` with the partitions merged, ``pbuf_partition``
-     -
-     -
-   * - LEF abstract
-     - ``moab_pbuf``, ``pbuf_partition``
-     -
-     - pins, supply pins and obstructions
-   * - Liberty timing model
-     - ``moab_pbuf``, ``pbuf_partition``
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - one corner for each session, written from constraints without a
-       driving cell on the clock port
-   * - netlist
-     - ``moab_pbuf``, ``pbuf_partition``
-     -
-     - final routed Verilog with the scan chains stitched
-   * - SPEF
-     - ``moab_pbuf``, ``pbuf_partition``
-     - SS, TT, FF
-     - the partition's is read once for each instance
-   * - SDC
-     - ``moab_pbuf``
-     - ``func``, ``scan_shift``, ``mbist``
-     - port delays from the reference clock at the arrival target
-   * - bump map
-     - ``moab_pbuf``
-     -
-     - position and rail of each bump
-   * - IR maps
-     - ``moab_pbuf``, ``pbuf_partition``
-     - workload power, reported at 1.25 times
-     - each rail, and each placement at the top
+- Floorplan and route the chip with the LEF abstract, and stream the GDS in its
+  place.
+- Time the chip with the Liberty view of each corner. Its arcs count from the
+  ``clk`` pin and include the block's own clock insertion delay.
+- For a flat check, read the top's netlist and SPEF, and the partition's netlist
+  and SPEF once for each copy (``u_part_0`` to ``u_part_7``). The chip needs
+  the partition's folder only for this.
+- The SDC of each mode re-times the block alone with the budgets of the section
+  Port budgets and needs none of the project's scripts. Its arrival target is
+  the one the chip balances to.
+- Check the folder against ``files.sha256`` before use.
+
+The top's Liberty model is held to flat timing of the same port paths at SS and
+FF. The timing model check fails when a path differs by more than its
+tolerance, TOLERANCE_PS ps. The TT view is not compared.
+
+
+Estimates and open items
+========================
+
+The SRAMs have typical views only, so the following figures are estimates:
+
+- SRAM timing at SS and FF, which takes a 10% derate early and late, and every
+  slack on a path through an SRAM, in the partition's sign-off and in its timing
+  views. The hold buffers in front of the SRAM inputs were sized from the same
+  typical view.
+- SRAM power. It is 58.9 mW of each partition's 70.9 mW (34.1 mW from the
+  typical view and 24.8 mW from the sign-off allowance of 2.5 mW for each
+  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 596.6 mW, so the
+  block's power and every IR drop above are estimates too.
+
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run t03:
+
+- drc fails rule M4.W.3 with 9,195 markers, each on the M4 enclosure of a grid
+  via that lands on an SRAM power pin inside a partition copy. The check draws
+  a black box's pins only at the level that places it, and the partition's own
+  run, which draws them, passes.
+- The flops of ``u_part_5`` are clocked up to 38.0 ps after the mean of every
+  register (550.2 ps at SS), against 30 ps. The other seven copies are within
+  24.8 ps.
+- Run t03 timed ``scan_shift`` with ``scan_en`` held at 1, so capture and the
+  enable's transitions have not yet been timed on this layout.
