@@ -83,8 +83,12 @@ def partition_floorplan(folder):
         raise Missing(f"{folder / 'partition_floorplan.tsv'} lacks an item")
     usage = rows["utilization_pct"]
     channel = rows["plain_channel_um"]
-    return [("Partition utilization", f"{usage['target'].split(',')[0]} by the nearest outline", f"{usage['measured']}%",
-             result([usage])),
+    # The outline check only says that the outline is the bump-grid outline nearest the target. The row itself
+    # passes only where the figure rounds to the target.
+    target = float(usage["target"].split("%")[0])
+    outline = "nearest outline" if usage["verdict"] == "pass" else "outline not the nearest"
+    return [("Partition utilization", f"{target:g}%", f"{usage['measured']}% ({outline})",
+             "pass" if round(float(usage["measured"])) == round(target) else "FAIL"),
             ("Plain channels in the partition", channel["target"], f"widest {channel['measured']} um", result([channel]))]
 
 
