@@ -10,7 +10,9 @@ estimate_parasitics -placement
 # which is some 45 ps more than the partition's mean register arrival at the slow corner. The partition's
 # flops would then run that much ahead of the top's. Buffers in front of each pin take it back to the
 # arrival target less the partition's mean insertion delay, at the slow corner. Each buffer is tried in
-# two sizes and kept in the one that lands nearest the pin target.
+# two sizes and kept in the one that lands nearest the pin target, but never one that makes the pin late.
+# Routing moved every pin 0 to 19 ps later against the target than this step's placement estimate (run
+# t03), so a buffer that overshoots here lands later still, while a pin left early is pulled in.
 proc slow_arrival { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
@@ -41,6 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set pin [get_pins $name/clk]
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  set first [slow_arrival $pin]
   for { set count 0 } { $count < 6 } { incr count } {
     set gap [expr { $target - $insertion - [slow_arrival $pin] }]
     set best ""
@@ -48,9 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
       begin_trial
       delay_pin $pin $cell clkdelay_${name}_$count $location
-      set left [expr { abs($target - $insertion - [slow_arrival $pin]) }]
+      set left [expr { $target - $insertion - [slow_arrival $pin] }]
       end_trial -undo
-      if { $left < $best_gap } {
+      if { $left >= 0 && $left < $best_gap } {
         set best $cell
         set best_gap $left
       }
@@ -60,8 +63,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set_dont_touch [delay_pin $pin $best clkdelay_${name}_$count $location]
   }
-  utl::info FLW 913 [format "%s: clk pin %.1f ps after %d buffers, target %.1f ps less insertion %.1f ps." \
-    $name [slow_arrival $pin] $count $target $insertion]
+  utl::info FLW 913 [format "%s: clk pin %.1f ps, %.1f ps after %d buffers, target %.1f ps less insertion %.1f ps." \
+    $name $first [slow_arrival $pin] $count $target $insertion]
 }
 detailed_placement
 estimate_parasitics -placement
