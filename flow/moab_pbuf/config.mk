@@ -66,9 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The partition's mean register clock arrival at the slow corner, in ps, as its view session logged it
 export PARTITION_CLOCK_INSERTION ?= $(shell sed -n 's/.*SS: mean register clock arrival \([0-9.]*\) ps.*/\1/p' \
     $(PARTITION_VIEWS)/views_SS.log 2>/dev/null)
-# Hold is repaired with 25 ps in hand. In the test modes the ports count from another mean arrival, and
-# sign-off read the lanes into the first partitions of each row 20 ps worse there than the flow did.
-export HOLD_SLACK_MARGIN      = 25
+# Hold is repaired with 15 ps in hand. With 10, the worst hold of the top's own paths fell 7.4 ps from global
+# route to the final report and another 2.5 ps to sign-off, which left about 0 ps (run t04). The captures
+# inside the partitions take a margin of their own in the layout constraints.
+export HOLD_SLACK_MARGIN      = 15
 
 # ROUTING
 # Signals route on M2 to M7, over the partitions on M7 alone; the supply grid goes up to M9.

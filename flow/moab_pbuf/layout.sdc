@@ -7,3 +7,11 @@ source $::env(DESIGN_DIR)/../../constraints/moab_pbuf/flow.sdc
 # capture under the 10 ns shift clock. Its paths are bounded to that period, to the register domain too,
 # so that repair does not chase them at 1 GHz, which no mode asks for.
 set_max_delay 10000 -from [get_ports scan_en]
+
+# PARTITION CAPTURES
+# Hold into a partition is read from its timing view, whose check arcs carry none of the derates that flat
+# timing applies inside the partition, and its clk pin lands later after routing than global route shows.
+# The lanes into the first partition of each row read 21 to 32 ps worse in flat timing than at global
+# route (run t04), against the 10 ps that the flow keeps in hand everywhere, so captures at the partitions'
+# clk pins take 25 ps more hold uncertainty here.
+set_clock_uncertainty -hold 33 [get_pins u_part_*/clk]
