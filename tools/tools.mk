@@ -301,3 +301,66 @@ views-pbuf_partition:
 	        VIEWS_DIR=$(abspath $(BUILD)/pbuf_partition/views) $(LAYPNR) -exit flow/pbuf_partition/views.tcl \
 	        > $(BUILD)/pbuf_partition/views/views_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/pbuf_partition/views/views_$$corner.log; exit 1; }; \
 	done
+
+# HAND-OFF
+# The top's timing model at each corner, its abstract, the standalone constraints of both levels and the check
+# of the model against flat timing, all from the routed layouts and the last whole sign-off's parasitics.
+# Each session logs to build/handoff/logs.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func scan_shift mbist
+HANDOFF_PARTITION_VIEWS ?= $(BUILD)/pbuf_partition/views
+# The timing model is held to flat timing at the slow and fast corners.
+MODEL_CHECK_CORNERS = SS FF
+lower = $(shell echo $(1) | tr A-Z a-z)
+
+# macro views of a level, with @corner@ for the corner in lower case
+HANDOFF_MACRO_LIBS_moab_pbuf = $(abspath $(HANDOFF_PARTITION_VIEWS))/pbuf_partition_@corner@.lib
+HANDOFF_MACRO_LIBS_pbuf_partition = $(SRAM_LIBS)
+
+# $(call handoff_session,LOG,SETTINGS,SCRIPT) runs SCRIPT in the router with SETTINGS in its environment.
+define handoff_session
+	@mkdir -p $(HANDOFF)/logs
+	@echo "$(1)"
+	@env $(2) $(LAYPNR) -threads $(TOOL_THREADS) -exit $(3) > $(HANDOFF)/logs/$(1).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: handoff-model handoff-sdc timing-model-check
+handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/moab_pbuf/moab_pbuf_$(call lower,$(corner)).lib)
+
+$(HANDOFF)/work/moab_pbuf/moab_pbuf_%.lib: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	$(call handoff_session,model_moab_pbuf_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	    RESULTS_DIR=$(abspath $(call layout_results,moab_pbuf)) \
+	    PARASITICS=$(abspath $(SIGNOFF_TOP))/parasitics/$(shell echo $* | tr a-z A-Z).spef \
+	    PARTITION_VIEWS=$(abspath $(HANDOFF_PARTITION_VIEWS)) PROJECT_DIR=$(CURDIR) VIEWS_DIR=$(abspath $(@D)),flow/moab_pbuf/views.tcl)
+
+# Each mode and corner is written, then read back alone in a session of its own.
+handoff-sdc: handoff-sdc-pbuf_partition handoff-sdc-moab_pbuf
+handoff-sdc-%: FORCE
+	@mkdir -p $(HANDOFF)/work/$* $(HANDOFF)/logs
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    suffix=$$(echo $$corner | tr A-Z a-z); name=$*_$${mode}_$$suffix; log=$(HANDOFF)/logs/sdc_$$name; \
+	    echo "sdc_$$name"; \
+	    set -- LEVEL=$* MODE=$$mode CORNER=$$corner LAYOUT=$(abspath $(call layout_results,$*))/6_final.odb \
+	        PARASITICS=$(abspath $(BUILD)/signoff/$*)/parasitics/$$corner.spef \
+	        "MACRO_LIBS=$$(echo '$(HANDOFF_MACRO_LIBS_$*)' | sed "s/@corner@/$$suffix/g")" \
+	        SLACKS=$(abspath $(HANDOFF)/work/$*)/$$name.slacks.tsv PROJECT_DIR=$(CURDIR); \
+	    env "$$@" OUT=$(abspath $(HANDOFF)/work/$*)/$$name.sdc $(LAYPNR) -threads $(TOOL_THREADS) \
+	        -exit scripts/standalone_sdc.tcl > $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
+	    env "$$@" STANDALONE=$(abspath $(HANDOFF)/work/$*)/$$name.sdc $(LAYPNR) -threads $(TOOL_THREADS) \
+	        -exit scripts/standalone_sdc.tcl > $$log.check.log 2>&1 || { tail -n 20 $$log.check.log; exit 1; }; \
+	    grep -A1 '^pass  standalone' $$log.check.log; \
+	done; done
+
+# Flat timing of both levels from the last whole sign-off, against the hand-off's model at each corner
+timing-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),timing-model-check-$(corner))
+timing-model-check-%: FORCE
+	@mkdir -p $(HANDOFF)/work/timing_model_check/$* $(HANDOFF)/logs
+	@status=0; MODEL=$(abspath $(HANDOFF))/moab_pbuf/moab_pbuf_$(call lower,$*).lib TOP_RUN=$(SIGNOFF_TOP) \
+	    PARTITION_RUN=$(SIGNOFF_PARTITION) CORNER=$* WORK=$(HANDOFF)/work/timing_model_check/$* \
+	    $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit scripts/timing_model_check.tcl \
+	    > $(HANDOFF)/logs/timing_model_check_$*.log 2>&1 || status=$$?; \
+	    grep -E '^(pass|FAIL|cannot run)  model|^cannot run' $(HANDOFF)/logs/timing_model_check_$*.log; \
+	    [ $$status -eq 0 ] || tail -n 20 $(HANDOFF)/logs/timing_model_check_$*.log; exit $$status
