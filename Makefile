@@ -113,3 +113,51 @@ doc/images/%_routed.png: FORCE
 	DEF=$(call layout_results,$*)/6_final.def LEFS="$(PICTURE_LEFS_$*)" RESOLUTION=$(PICTURE_RESOLUTION_$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture_$*.log 2>&1 \
 	    || { tail -n 5 $(BUILD)/picture_$*.log; exit 1; }
+
+# HAND-OFF
+# One folder of views for each level in build/handoff, with a file list and checksums, from the routed layouts
+# and the last whole sign-off (make signoff). The top's timing model is then held to flat timing.
+HANDOFF_VIEWS_pbuf_partition = $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_VIEWS)/pbuf_partition_$(corner).lib)
+HANDOFF_VIEWS_moab_pbuf = $(foreach corner,ss tt ff,$(HANDOFF)/work/moab_pbuf/moab_pbuf_$(corner).lib)
+
+.PHONY: handoff handoff-files-pbuf_partition handoff-files-moab_pbuf
+handoff:
+	rm -rf $(HANDOFF)/pbuf_partition $(HANDOFF)/moab_pbuf
+	$(MAKE) handoff-model handoff-sdc
+	$(MAKE) handoff-files-pbuf_partition handoff-files-moab_pbuf
+	$(MAKE) timing-model-check
+	@for level in $(LEVELS); do echo "$(HANDOFF)/$$level:"; cat $(HANDOFF)/$$level/files.sha256; done
+
+# netlist, parasitics, timing views and constraints of a level
+define handoff_common
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(call layout_results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$(echo $$corner | tr A-Z a-z).spef || exit 1; \
+	done
+	cp $(HANDOFF_VIEWS_$(1)) $(HANDOFF)/$(1)/
+	cp $(HANDOFF)/work/$(1)/$(1)_*.sdc $(HANDOFF)/$(1)/
+endef
+
+# The list is written last and leaves itself out.
+define handoff_list
+	cd $(HANDOFF)/$(1) && find . -type f ! -name 'files.sha256*' | sed 's#^\./##' | LC_ALL=C sort | xargs sha256sum > files.sha256.new \
+	    && mv files.sha256.new files.sha256
+endef
+
+handoff-files-pbuf_partition:
+	$(call handoff_common,pbuf_partition)
+	cp $(call layout_results,pbuf_partition)/6_final.gds $(HANDOFF)/pbuf_partition/pbuf_partition.gds
+	cp $(HANDOFF_PARTITION_VIEWS)/pbuf_partition.lef $(HANDOFF)/pbuf_partition/pbuf_partition.lef
+	$(call handoff_list,pbuf_partition)
+
+# The top's GDS holds the partition's layout in each copy. Its abstract keeps the supply pins on M8 and M9,
+# which the bumps feed, and the bump map goes with it.
+handoff-files-moab_pbuf:
+	$(call handoff_common,moab_pbuf)
+	$(PYTHON) scripts/gds_copies.py $(call layout_results,moab_pbuf)/6_final.gds --top moab_pbuf --block pbuf_partition --count 8
+	cp $(call layout_results,moab_pbuf)/6_final.gds $(HANDOFF)/moab_pbuf/moab_pbuf.gds
+	$(PYTHON) scripts/abstract_supply.py $(HANDOFF)/work/moab_pbuf/moab_pbuf.abstract.lef $(HANDOFF)/moab_pbuf/moab_pbuf.lef \
+	    --layer M8 --layer M9 --net VDD --net VSS
+	cp flow/moab_pbuf/bumps.txt $(HANDOFF)/moab_pbuf/moab_pbuf_bumps.txt
+	$(call handoff_list,moab_pbuf)

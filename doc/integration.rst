@@ -160,8 +160,11 @@ maps are reported for each rail, and at the top for each placement.
 Hand-off views
 ==============
 
-``make`` builds all views from a clean checkout. None of them is kept in the
-repository.
+``make handoff`` builds all views after ``make signoff``, one folder for each
+level in ``build/handoff``, with a SHA-256 list of its files
+(``files.sha256``). None of them is kept in the repository. The top's timing
+model is then held to flat timing of both levels at SS and FF
+(``make timing-model-check``).
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +195,10 @@ repository.
      - SS, TT, FF
      - the partition's is read once for each instance
    * - SDC
-     - ``moab_pbuf``
-     - ``func``, ``scan_shift``, ``mbist``
-     - port delays from the reference clock at the arrival target
+     - ``moab_pbuf``, ``pbuf_partition``
+     - ``func``, ``scan_shift``, ``mbist``, each at SS, TT and FF
+     - port delays as numbers from the clock port, with the arrival target
+       of that corner added in
    * - bump map
      - ``moab_pbuf``
      -

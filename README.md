@@ -60,7 +60,8 @@ its netlist, the early sign-off of both levels, and the failing cases of the pro
 Other targets: `make synth`, `make eqcheck`, `make layout-pbuf_partition`, `make layout-moab_pbuf`,
 `make signoff` (both levels from the committed files to GDS, the sign-off command on each, then the
 project's own scripts), `make -k signoff-scripts` with `make scripts-summary`, `make scan-sim`,
-`make xcheck` and `make pictures`. The build folder is `build/`.
+`make xcheck`, `make pictures` and `make handoff` (the views of both levels for integration, after
+`make signoff`). The build folder is `build/`.
 
 ## Tools
 
