@@ -343,8 +343,11 @@ M9     vertical VDD/VSS straps, 1.4 um wide, alternating every 2.5 um,
 Hand-off views
 ==============
 
-``make handoff`` builds the views of each level into ``build/handoff/moab_pbuf``
-and ``build/handoff/pbuf_partition``. None of them is kept in the repository.
+``make handoff`` builds all views after ``make signoff``, one folder for each
+level in ``build/handoff``, with a SHA-256 list of its files
+(``files.sha256``). None of them is kept in the repository. The top's timing
+model is then held to flat timing of both levels at SS and FF
+(``make timing-model-check``).
 
 ================  ==================  ======================================
 View              Corners or modes    Notes
@@ -359,8 +362,9 @@ Verilog netlist                       final routed netlist with the chains
                                       stitched
 SPEF              SS, TT, FF          the partition's is read once for each
                                       copy
-SDC               func, scan_shift,   standalone, with every port delay and
-                  mbist               the arrival target as numbers
+SDC               func, scan_shift,   standalone, one for each mode and
+                  mbist at SS, TT     corner, with every port delay and the
+                  and FF              arrival target as numbers
 ``files.sha256``                      SHA-256 of every file in the folder
 ================  ==================  ======================================
 
@@ -377,8 +381,14 @@ SDC               func, scan_shift,   standalone, with every port delay and
 - Check the folder against ``files.sha256`` before use.
 
 The top's Liberty model is held to flat timing of the same port paths at SS and
-FF. The timing model check fails when a path differs by more than its
-tolerance, TOLERANCE_PS ps. The TT view is not compared.
+FF (``make timing-model-check``). The check fails when a path differs by more
+than its tolerance of 35 ps. The TT view is not compared. Paths that stay in
+the top agree within 2.4 ps, but the arcs at the partitions' lane and scan pins
+differ by up to 34 ps at SS and 16 ps at FF, because the partition's views are
+written from the layout's own extraction and without derates on their check
+arcs, while flat timing reads the sign-off parasitics and derates the
+partition's inside. The model is optimistic on hold at those pins by that
+much, and the top's layout keeps 25 ps more hold margin there for it.
 
 
 Estimates and open items
