@@ -329,8 +329,8 @@ SRAMs 10%.
      - scan_en=0, test_mode=0, mbist_en=0
      - traffic
    * - ``scan_shift``
-     - test_mode=1, mbist_en=0 (scan_en free)
-     - chains shift and capture at 100 MHz
+     - test_mode=1, mbist_en=0; scan_en=1 at the top, free in the partition
+     - chains shift (and in the partition capture) at 100 MHz
    * - ``mbist``
      - scan_en=0, test_mode=0, mbist_en=1
      - MBIST engines drive the SRAMs at 1 GHz
@@ -501,9 +501,12 @@ budgets therefore meets flat timing.
   the block's edges the 550 ps covers the top port's budget and 100 ps for the
   margin buffer.
 - ``test_mode`` and ``mbist_en`` are constant by case analysis in each mode,
-  and ``scan_en`` in ``func`` and ``mbist``. In ``scan_shift``, ``scan_en`` is
-  free with its 40% budget, so that the shift cycle, the capture cycle and the
-  enable's own transitions are all timed at the 100 MHz test clock. Scan ports
+  and ``scan_en`` in ``func`` and ``mbist``. In the partition's ``scan_shift``,
+  ``scan_en`` is free with its 40% budget, so that the shift cycle, the capture
+  cycle and the enable's own transitions are all timed at the 100 MHz test
+  clock. The top holds it at 1 in that mode, because it also switches the
+  ``reg_clk`` chain, and that crossing cannot be bounded within the 1.0 ns
+  limit on ``set_max_delay`` with a 4.0 ns input budget. Scan ports
   are timed in ``scan_shift`` and split the 10 ns period evenly, because the
   top port already takes 40% on the other side.
 

@@ -49,12 +49,6 @@ modes = ["func", "mbist"]
 reason = "asynchronous reset pins, released through the reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses both reset synchronizers, so in shift and capture the tester drives each reset straight into its registers and holds it steady over the test clock's cycles"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_core.acknowledge"]
 reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchronizer"
