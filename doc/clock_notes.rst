@@ -7,16 +7,20 @@ along the spine and reaches the spine registers, the port registers in both
 margins and the ``clk`` pins of the eight partition copies. ``reg_clk`` is a
 small tree at the west end of the spine for the register port and the
 ``reg_clk`` scan chain. The arrival target L of ``clk`` is the mean clock
-arrival at the top's own registers, which is also the reference of every port
-budget (Moab-PBUF design specification, section Clock tree and arrival target).
-Each partition's ``clk`` pin is reached at L less the partition's insertion
-delay I_p, so that the partition's flops arrive at L as well.
+arrival at the block's registers (Moab-PBUF design specification, section Clock
+tree and arrival target). Each partition's ``clk`` pin is reached at L less the
+partition's insertion delay I_p, so that the partition's flops arrive at L as
+well. The port budgets count from the mean arrival that the constraints find
+when the block is timed with its partitions as views, which sees only the top's
+own registers (535.5 ps at SS, 406.2 ps at TT and 333.1 ps at FF in run t04's
+sign-off). That reference lies within 11 ps of L, and both figures are given in
+the integration notes.
 
 
 Arrival target
 ==============
 
-The figures below come from run t03 (``make clock-arrival`` on the top's final
+The figures below come from run t04 (``make clock-arrival`` on the top's final
 netlist and sign-off parasitics, one session for each corner, with the
 partition's SS and FF timing views). Arrivals are taken midway between early
 and late, with the 5 % derates of the constraints, in ``func`` mode. The
@@ -36,19 +40,19 @@ typical corner was not measured.
    * - top spine
      - ``clk``
      - SS
-     - 550.2
+     - 546.3
      - 2,430
-     - 521.5
-     - 552.1
-     - 28.7
+     - 520.2
+     - 554.8
+     - 26.1
    * - top port registers
      - ``clk``
      - SS
-     - 550.2
+     - 546.3
      - 883
-     - 528.9
-     - 545.4
-     - 21.3
+     - 527.0
+     - 542.4
+     - 19.3
    * - register port
      - ``reg_clk``
      - SS
@@ -60,30 +64,30 @@ typical corner was not measured.
    * - top spine
      - ``clk``
      - FF
-     - 338.4
+     - 335.7
      - 2,430
-     - 317.4
-     - 347.5
-     - 21.0
+     - 316.2
+     - 349.7
+     - 19.5
    * - top port registers
      - ``clk``
      - FF
-     - 338.4
+     - 335.7
      - 883
-     - 322.2
-     - 342.4
-     - 16.2
+     - 320.2
+     - 341.6
+     - 15.5
    * - register port
      - ``reg_clk``
      - FF
-     - 38.0
+     - 38.1
      - 83
      - 37.5
      - 38.5
      - 0.5
 
-The skew of ``clk`` over the top's spine registers is 30.6 ps at SS and 30.1 ps
-at FF. The 883 port registers of the top lie within 21.3 ps of L, against the
+The skew of ``clk`` over the top's spine registers is 34.6 ps at SS and 33.5 ps
+at FF. The 883 port registers of the top lie within 19.3 ps of L, against the
 specification's 30 ps.
 
 
@@ -107,68 +111,70 @@ L - I_p.
      - From its target (ps)
      - Flops at FF, worst from L (ps)
    * - ``u_part_0``
-     - 292.9
-     - +7.3
-     - 19.9
-     - 195.8
-     - +7.7
-     - 13.5
+     - 291.0
+     - +9.3
+     - 21.9
+     - 194.4
+     - +8.9
+     - 14.8
    * - ``u_part_1``
-     - 293.5
-     - +9.7
-     - 22.4
-     - 191.9
-     - +4.6
-     - 10.4
+     - 294.4
+     - +14.7
+     - 27.3
+     - 192.3
+     - +7.7
+     - 13.6
    * - ``u_part_2``
-     - 287.4
-     - +1.7
-     - 14.3
-     - 187.5
-     - -0.6
-     - 6.3
+     - 286.1
+     - +4.4
+     - 17.0
+     - 186.3
+     - +0.9
+     - 6.7
    * - ``u_part_3``
-     - 284.1
-     - -1.5
-     - 11.2
-     - 190.4
-     - +2.3
-     - 8.1
+     - 281.0
+     - -0.7
+     - 11.9
+     - 187.9
+     - +2.4
+     - 8.3
    * - ``u_part_4``
-     - 296.1
-     - +12.2
-     - 24.8
-     - 193.8
-     - +6.4
+     - 293.0
+     - +12.9
+     - 25.5
+     - 191.2
+     - +6.5
      - 12.3
    * - ``u_part_5``
-     - 308.7
-     - +25.4
-     - 38.0
-     - 198.4
-     - +11.2
-     - 17.0
+     - 287.1
+     - +7.2
+     - 19.8
+     - 186.0
+     - +1.3
+     - 7.2
    * - ``u_part_6``
-     - 284.9
-     - -0.8
-     - 11.8
-     - 185.3
-     - -2.8
-     - 8.6
+     - 283.2
+     - +1.4
+     - 14.0
+     - 183.7
+     - -1.8
+     - 7.5
    * - ``u_part_7``
-     - 282.6
-     - -3.0
-     - 9.7
-     - 189.0
-     - +0.9
-     - 6.8
+     - 279.7
+     - -2.0
+     - 10.6
+     - 186.7
+     - +1.3
+     - 7.1
 
-Seven copies have their flops within 25 ps of L at SS, and all eight are within
-17 ps at FF. ``u_part_5`` took one delay buffer at the tree step, and its flops
-reach 38.0 ps past L at SS, against the 30 ps of the specification. This is
-listed as open. A late capture takes hold margin from the spine into the
-partitions' input registers (review finding R12). The top's timer sees this
-through the views, and hold is repaired with 25 ps in hand.
+Every copy has its flops within 27.3 ps of L at SS and 14.8 ps at FF, against
+the 30 ps of the specification, and every pin lies within 15 ps of its target.
+No pin takes a delay buffer in run t04. In run t03 the tree step gave
+``u_part_5`` one, from placement estimates, and its pin landed 25.4 ps late
+(38.0 ps for its flops). A late capture takes hold margin from the spine into
+the partitions' input registers (review finding R12). The top's timer sees this
+through the views, and the layout constraints give captures at the partitions'
+``clk`` pins 25 ps more hold uncertainty than the rest.
 
 
 How the trees are built
@@ -182,27 +188,27 @@ How the trees are built
   register arrival of the view (``max_clock_tree_path``), which is more than
   I_p, so it leads the pins too much. Right after the tree is built, a hook
   measures each pin at SS on placement estimates and puts LVT buffers in front
-  of it, beside it in the spine, until the pin is as near L - I_p as a
-  ``BUFx2`` or ``BUFx4`` can bring it. The buffers are kept out of later
-  repair. In run t03 ``u_part_5`` got one buffer and the other seven none.
+  of it, beside it in the spine, while a ``BUFx2`` or ``BUFx4`` brings the pin
+  nearer L - I_p without making it late. Routing moves every pin later against
+  its target than this estimate, so a buffer that overshoots here lands later
+  still. The buffers are kept out of later repair. In run t04 no pin takes one.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- The extracted layout reads L about 35 ps earlier than the placement
-  estimates did (550.2 against 584.7 ps at SS) and the pins about 25 ps
+- The extracted layout reads L about 38 ps earlier than the placement
+  estimates did (546.3 against 584.7 ps at SS) and the pins 22 to 42 ps
   earlier, and global-route estimates read the whole tree about 40 ps later
   than extraction. The figures here are the extracted ones.
 
-``scan_en`` is buffered as a high-fanout net: 448 buffers drive its 5,742 sinks,
-with at most 136 ps of slew at a scan flop. Its paths are bounded to the 10 ns
-shift period in the layout constraints, so that timing repair does not chase
-them at 1 GHz.
+``scan_en`` is buffered as a high-fanout net that drives 5,742 sinks. Its paths
+are bounded to the 10 ns shift period in the layout constraints, so that timing
+repair does not chase them at 1 GHz. The top's ``scan_shift`` sign-off mode
+holds it at 1.
 
 
 Run
 ===
 
-The figures come from run t03: the top's RTL at the commit that builds the
-reset bypass from instantiated cells, laid out through the flow in
-``flow/moab_pbuf`` with the partition's views and GDS of the same run. The
-flow's own timer reads +25.5 ps of setup and +16.5 ps of hold slack on that
-layout, and sign-off reads +35.1 ps and +13.5 ps.
+The figures come from run t04: the frozen RTL of run t03, laid out through the
+flow in ``flow/moab_pbuf`` with the partition's views and GDS of the same run.
+The flow's own timer reads +34.4 ps of setup and +10.3 ps of hold slack on that
+layout, and sign-off reads +36.7 ps and +8.4 ps.

@@ -118,8 +118,9 @@ check or script that covers the case.
        gives about 43.5% against the planned 47%.
      - minor
      - The outline is fixed at 150 x 150 um, the nearest to 47% on the
-       grid, and the measured utilization is reported against 47%.
-     - floorplan check (utilization)
+       grid, and the measured utilization is reported against 47%. The
+       measured 42.0% misses it and is listed as open.
+     - floorplan check (utilization), script summary
    * - R12
      - On a stock tree the partitions' flops can be clocked about 85 ps
        after the top's. The spine-to-partition paths, about 45 ps at FF,
@@ -127,8 +128,11 @@ check or script that covers the case.
      - minor
      - The top's tree reaches each partition's ``clk`` pin early by the
        partition's insertion delay from its timing view, and all flops share
-       one arrival target, which the clock notes record.
-     - flat timing script at FF, clock notes
+       one arrival target, which the clock notes record. Captures at the
+       partitions' ``clk`` pins take 25 ps more hold margin in layout,
+       because the views undervalue hold on the lanes into them.
+     - flat timing script at FF (+10.0 ps, run t04), clock arrival script,
+       clock notes
    * - S1
      - Port delays had no stated clock reference. With a 300 ps arrival
        target and budgets counted from the ``clk`` pin, a 700 ps ``pt_in``

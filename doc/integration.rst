@@ -9,7 +9,7 @@ runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
 specification, sections Floorplan and Power grid. All figures below come from
-run t03, the last run of both levels to GDS and sign-off.
+run t04, the last run of both levels to GDS and sign-off.
 
 
 Outline
@@ -35,7 +35,7 @@ Pins
 
 All 2,805 signal pins are on M4, 1,498 on the west edge and 1,307 on the east
 edge. The north and south edges have none. The table gives the span of the pin
-centres in run t03, in block coordinates.
+centres in run t04, in block coordinates.
 
 ======================  ====  ==================  =============================
 Ports                   Edge  Centres (y, um)     Neighbour
@@ -71,20 +71,21 @@ specification, section Clock tree and arrival target). ``reg_clk`` has its own.
 ===========  ======  ===========  =============================
 Clock        Corner  Target (ps)  Mean over every register (ps)
 ===========  ======  ===========  =============================
-``clk``      SS      537.3        550.2
-``clk``      TT      407.8        not measured
-``clk``      FF      334.5        338.4
+``clk``      SS      535.5        546.3
+``clk``      TT      406.2        not measured
+``clk``      FF      333.1        335.7
 ``reg_clk``  SS      66.8         66.8
 ``reg_clk``  TT      48.5         not measured
-``reg_clk``  FF      38.0         38.0
+``reg_clk``  FF      38.1         38.1
 ===========  ======  ===========  =============================
 
 The target column is the mean register clock arrival that the sign-off of run
-t03 measured in each corner, the same in all three modes, and every port delay
-counts from it. The last column is the clock arrival script of run t03,
+t04 measured in each corner, the same in all three modes, and every port delay
+counts from it. The last column is the clock arrival script of run t04,
 taken over every register of the flat design, the partitions' flops included,
-at SS and FF only. The top's 883 port registers lie within 21.3 ps of that mean
-at SS and 16.2 ps at FF (Moab-PBUF top clock notes, section Arrival target).
+at SS and FF only. Every register of the block lies within 27.3 ps of that
+mean at SS and 19.5 ps at FF, and the top's 883 port registers within 19.3 ps
+and 15.5 ps (Moab-PBUF top clock notes, section Arrival target).
 
 Each port delay counts from a reference clock edge that reaches the neighbour's
 register L after the edge at the block's ``clk`` pin. An input budget is the
@@ -134,8 +135,9 @@ both  reg_clk  4.0 ns       4.0 ns      ``scan_in[35]``, ``scan_out[35]``
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
 ns from the pin to the synchronizers, and they have no hold check. The test
 inputs are constant by case analysis in the modes that do not use them. At the
-sign-off of run t03 the block met every budget with a worst setup slack of
-+35.1 ps and a worst hold slack of +13.5 ps over every mode and corner.
+sign-off of run t04 the block met every budget with a worst setup slack of
++36.7 ps and a worst hold slack of +8.4 ps over every mode and corner. Flat
+timing of both levels gives +21.1 ps and +10.0 ps.
 
 
 Resets
@@ -206,7 +208,7 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run t03, whose shift simulation passed.
+netlists of run t04, whose shift simulation passed.
 
 ================  =================================  =======  =====  =======
 Chains            Contents                           Clock    Flops  Inverts
@@ -230,11 +232,13 @@ so a chain with an odd number of flops inverts.
   for shift and for capture.
 - After scan, both resets follow as in the section Resets.
 
-In the ``scan_shift`` timing mode, ``test_mode`` is held at 1 and ``mbist_en``
-at 0 by case analysis, and ``scan_en`` is left free with its input budget (4.0
-ns), so that shift, capture and the enable's own transitions are all timed.
-Capture runs at the 100 MHz test clock. ``scan_en`` reaches 5,742 sinks through
-448 buffers of the block's own tree.
+In the block's ``scan_shift`` timing mode, ``test_mode`` and ``scan_en`` are
+held at 1 and ``mbist_en`` at 0 by case analysis, so the shift cycle is timed at
+sign-off. The capture cycle and the transitions of ``scan_en`` are timed only by
+the layout constraints, which bound ``scan_en`` to the 10 ns test clock period.
+Inside the partition, sign-off times ``scan_en`` free with its input budget. Give
+``scan_en`` a full test clock period to settle before the first capture or shift
+edge. It reaches 5,742 sinks through the block's own buffer tree.
 
 
 Memory test
@@ -265,7 +269,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The power below is the sign-off of
-run t03 in ``func`` mode over the testbench's workload window (6,000 ns of a
+run t04 in ``func`` mode over the testbench's workload window (6,000 ns of a
 write and a read in each cycle, with random data and every lane bit toggling),
 at TT with the TT parasitics and a 0.70 V supply. The workload is taken as the
 peak, and the IR limit applies at 1.25 times it.
@@ -273,29 +277,29 @@ peak, and the IR limit applies at 1.25 times it.
 =====  =============  ============  =============  ============
 Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
 =====  =============  ============  =============  ============
-VDD    596.6          852           745.7          1,065
-VSS    596.6          852           745.7          1,065
+VDD    597.0          853           746.2          1,066
+VSS    597.0          853           746.2          1,066
 =====  =============  ============  =============  ============
 
-Of the 596.6 mW, the top's own cells take 29.0 mW and each partition copy 70.9
+Of the 597.0 mW, the top's own cells take 29.4 mW and each partition copy 70.9
 mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
-10.8 mV (1.54%) on VDD and 9.8 mV (1.40%) on VSS in the top, from the bumps to
+10.8 mV (1.55%) on VDD and 9.8 mV (1.40%) on VSS in the top, from the bumps to
 the partitions' feed points, and 2.8 mV (0.40%) on VDD and 3.6 mV (0.51%) on
 VSS inside a partition. Drop in the package is not part of these figures.
 
 The table gives each placement's drop at 1.25 times peak, which is 1.25 times
 the sum of the top's drop at that copy and the partition's own drop. It comes
-from run t03, and the limit is 3% of 0.70 V on each rail.
+from run t04, and the limit is 3% of 0.70 V on each rail.
 
 ============  ==========  ==========  ==========  ==========
 Copy          VDD top     VDD at      VSS top     VSS at
               (mV)        1.25x (%)   (mV)        1.25x (%)
 ============  ==========  ==========  ==========  ==========
-``u_part_0``  10.351      2.353       6.537       1.807
+``u_part_0``  10.355      2.353       6.539       1.808
 ``u_part_1``  7.647       1.870       9.144       2.273
 ``u_part_2``  10.333      2.349       6.522       1.805
 ``u_part_3``  7.646       1.870       9.126       2.270
-``u_part_4``  10.814      2.435       7.117       1.911
+``u_part_4``  10.817      2.436       7.119       1.911
 ``u_part_5``  8.066       1.945       9.784       2.387
 ``u_part_6``  10.789      2.431       7.100       1.908
 ``u_part_7``  8.049       1.942       9.678       2.368
@@ -405,14 +409,10 @@ The SRAMs have typical views only, so the following figures are estimates:
   256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 596.6 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run t03:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run t04:
 
-- drc fails rule M4.W.3 with 9,195 markers, each on the M4 enclosure of a grid
+- drc fails rule M4.W.3 with 9,307 markers, each on the M4 enclosure of a grid
   via that lands on an SRAM power pin inside a partition copy. The check draws
   a black box's pins only at the level that places it, and the partition's own
-  run, which draws them, passes.
-- The flops of ``u_part_5`` are clocked up to 38.0 ps after the mean of every
-  register (550.2 ps at SS), against 30 ps. The other seven copies are within
-  24.8 ps.
-- Run t03 timed ``scan_shift`` with ``scan_en`` held at 1, so capture and the
-  enable's transitions have not yet been timed on this layout.
+  run, which draws them, passes. The block is therefore not signed off.
+- The partition fills 42.0% of its outline against the target of 47%.

@@ -98,3 +98,14 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 0 (router); 9,195 M4.W.3 markers on SRAM pins
      - 4,861 (top)
      - :doc:`t03_top_signoff`
+   * - t04
+     - both
+     - GDS, whole sign-off: partition SIGNOFF PASS, top SIGNOFF FAIL (constrained, exceptions on a free
+       scan_en; drc open, tool row); the top's scan_en held again
+     - +36.7 (sign-off)
+     - 0
+     - +8.4 (sign-off); flat +10.0
+     - 31 tracks on 31 edges
+     - 0 (router); 9,307 M4.W.3 markers on SRAM pins
+     - 4,803 (top)
+     - :doc:`t04_closure`
