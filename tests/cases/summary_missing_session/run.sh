@@ -23,7 +23,7 @@ for corner in SS FF; do
 done
 printf 'level\tcells\trvt\tlvt\tslvt\tsram\tslvt_pct\tlimit_pct\tverdict\npbuf_partition\t22000\t15000\t4000\t3000\t0\t13.64\t35\tpass\n' \
   > "$figures/slvt_share.tsv"
-printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t44.1\t47%%, nearest of 150x150 44.1%%\tpass\nplain_channel_um\t0.024\tat most 10 um\tpass\n' \
+printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t46.8\t47%%, nearest of 150x150 46.8%%\tpass\nplain_channel_um\t0.024\tat most 10 um\tpass\n' \
   > "$figures/partition_floorplan.tsv"
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_5\t9.0\t3.0\t15.0\t2.143\t3\tpass\n' \
   > "$figures/ir_drop.tsv"
@@ -45,6 +45,9 @@ grep -q '^cannot run: no figures for Flat setup slack, Flat hold slack$' "$scrat
 [ "$status" -eq 2 ]
 
 # FAILED FIGURE
+# A utilization that the outline check passes, but that misses its own target
+printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t42.0\t47%%, nearest of 150x150 42.0%%\tpass\nplain_channel_um\t0.024\tat most 10 um\tpass\n' \
+  > "$figures/partition_floorplan.tsv"
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_5\t14.0\t4.5\t23.1\t3.304\t3\tfail\n' \
   > "$figures/ir_drop.tsv"
 cp "$figures/flat_timing/func_SS/flat_timing.tsv" "$figures/flat_timing/func_FF/flat_timing.tsv"
@@ -52,5 +55,6 @@ status=0
 python3 "$repo/scripts/summary.py" "$figures" --modes func > "$scratch/failed.log" 2>&1 || status=$?
 cat "$scratch/failed.log"
 grep -q '^IR drop at 1.25 times peak, each placement and rail  *at most 3%  *3.30% (VDD u_part_5)  *FAIL$' "$scratch/failed.log"
+grep -q '^Partition utilization  *47%  *42.0% (nearest outline)  *FAIL$' "$scratch/failed.log"
 [ "$status" -eq 1 ]
 echo "summary_missing_session: the summary failed as it must"
