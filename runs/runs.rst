@@ -109,3 +109,14 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 0 (router); 9,307 M4.W.3 markers on SRAM pins
      - 4,803 (top)
      - :doc:`t04_closure`
+   * - r1
+     - both
+     - clean rebuild of a2ed8d4 and release runs: partition SIGNOFF PASS (also --release); top --release
+       SIGNOFF FAIL on drc alone (tool row); the top's plain whole run was stopped out of memory
+     - +36.7 (sign-off)
+     - 0
+     - +8.4 (sign-off); flat +10.0
+     - 31 tracks on 31 edges
+     - 9,307 M4.W.3 markers on SRAM pins
+     - 4,803 (top)
+     - :doc:`r1_release`

@@ -8,41 +8,64 @@ eight hardened partitions of four banks (`pbuf_partition`) around a spine of top
 
 ![The top after routing](doc/images/moab_pbuf_routed.png)
 
-The picture is the routed top of run t03, with the eight partition copies drawn as their abstracts, made by
+The picture is the routed top of run t04, with the eight partition copies drawn as their abstracts, made by
 `make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition of the same run is in
-`doc/images/pbuf_partition_routed.png`.
+`doc/images/pbuf_partition_routed.png`, the bump map in `doc/bump_map.csv` and `doc/images/bump_map.png`,
+and the IR maps in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, partition | 1.0 GHz | setup slack +87.7 ps, hold +15.3 ps (sign-off, every mode and corner) | t03 |
-| Core clock at SS, top | 1.0 GHz | setup slack +35.1 ps, hold +13.5 ps (sign-off, every mode and corner) | t03 |
-| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +1.4 ps (every mode at SS and FF) | t03 |
-| Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench |
-| Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench |
-| Partition cells | 22,000 (estimate) | 7,806 at synthesis | t03 |
-| Top cells of its own | 14,000 (estimate) | 18,490 at synthesis | t03 |
-| Partition utilization | 47% | 42.0% | t03 |
-| SLVT share | at most 35% | partition 3.2%, top 0.0% | t03 |
-| Static IR drop in the partition | 0.6% | 0.40% VDD, 0.51% VSS at the workload's power | t03 |
-| Static IR drop in the top | 1.8% | 1.54% VDD, 1.40% VSS at the workload's power | t03 |
-| Static IR drop at 1.25 times peak, whole block | at most 3% per rail | 2.44% (VDD, u_part_4) | t03 |
-| Port registers from the clock arrival target | within 30 ps | top 21.3 ps; partitions 9.7 to 24.8 ps, but u_part_5 38.0 ps | t03 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF OPEN (drc) | t03 |
+Every figure comes from run t04 (`runs/t04_closure.rst`) and was given again by the clean rebuild of
+release 1.0, `make signoff` on a fresh checkout of commit a2ed8d4 (`runs/r1_release.rst`,
+`runs/signoff.csv`). The SRAM views are typical only, so every figure on a path through an SRAM, and the
+SRAM power, is an estimate.
 
-The figures come from run t03, recorded in `runs/t03_top_signoff.rst` and `runs/signoff.csv` at commit
-6abad3b and later. The SRAM views are typical only, so every figure on a path through an SRAM is an estimate.
+| Target | Specification | Measured | Run | Met |
+|---|---|---|---|---|
+| Core clock at SS, partition | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +87.7 ps, hold +15.3 ps (sign-off, every mode and corner) | t04 | yes |
+| Core clock at SS, top | 1.0 GHz, as above | setup +36.7 ps, hold +8.4 ps (sign-off, every mode and corner) | t04 | yes |
+| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +10.0 ps (every mode at SS and FF) | t04 | yes |
+| Modes | functional, scan shift at 100 MHz, MBIST | all three timed at sign-off; `scan_en` free in the partition's `scan_shift`, held at 1 in the top's; 36 chains shift in simulation of both final netlists | t04 | partly |
+| Input delays | write and read requests 550 ps, pass-through 450 ps, register port 4 ns | in the constraints of every mode, met with the slacks above | t04 | yes |
+| Output delays | cell address 500 ps, read data 400 ps, pass-through 450 ps, register port 4 ns | as above | t04 | yes |
+| Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench | yes |
+| Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench | yes |
+| Port registers from the clock arrival target | within 30 ps | 27.3 ps (u_part_1, SS); top's own 19.3 ps | t04 | yes |
+| Partition utilization | 47% | 42.0% (150 x 150 um is the nearest outline on the bump grid) | t04 | no |
+| Plain channels | at most 10 um | widest 0.096 um | t04 | yes |
+| SLVT share | at most 35% of cells at each level | partition 3.2%, top 0.0% | t04 | yes |
+| Static IR drop at 1.25 times peak, every placement | at most 3% per rail | VDD 2.44% (u_part_4), VSS 2.39% (u_part_5) | t04 | yes |
+| Static IR drop at the workload, partition share | 0.6% | VDD 0.40%, VSS 0.51% | t04 | yes |
+| Static IR drop at the workload, top share | 1.8% | VDD 1.55%, VSS 1.40% | t04 | yes |
+| Cells as placed, all levels | about 190,000 (estimate) | 80,892 logic cells (`all_levels_cells`: the top's 18,484 and eight partitions of 7,801); 151,748 placed with buffers, taps and the tree (36,668 + 8 x 14,385) | t04 | estimate off |
+| Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,806 at synthesis | t04 | yes |
+| Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,490 at synthesis | t04 | yes |
+| Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | t04 | yes |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (drc, a tool row) | t04 | no |
 
-## Status
+The IR drop for each rail of each of the eight placements is in the integration notes, section Power.
 
-Both levels are routed to GDS. The partition's whole sign-off gives SIGNOFF PASS. The top's gives SIGNOFF
-OPEN: every check passes but drc, which fails rule M4.W.3 on 9,195 via enclosures that stand on the SRAMs'
-power pins inside the partition copies. The sign-off command draws a black box's pins only where the top
-itself places the macro, so this item stands in `signoff/pending` with a 'tool:' reason, and
-`make nested-pin-markers` places every marker on such a pin. The design is not signed off. Also open: the
-registers of one partition copy (u_part_5) reach the clock 38.0 ps after the arrival target, against 30 ps.
-Every open item stands in `signoff/pending`.
+## Closed and open
+
+Closed: timing at both levels in every mode and corner and flat across the hierarchy, the clock arrival
+target at every register, the IR targets, SLVT, channels, scan and MBIST in simulation, and the partition's
+whole sign-off (SIGNOFF PASS). The top's whole sign-off passes every check but drc.
+
+Open, each with its row in `signoff/pending`:
+
+- Top drc (rule M4.W.3, 9,307 markers). Every marker sits on the M4 enclosure of a grid via that lands on
+  an SRAM power pin inside a partition copy. The sign-off command draws a black box's pins only for macros
+  that the top itself places, so the row's reason starts with 'tool:', and `make nested-pin-markers` places
+  every marker on such a pin and stands in. The partition's own drc, which draws those pins, passes. Because
+  of this row the top gives SIGNOFF OPEN, and the block is not signed off.
+- Partition utilization, 42.0% against 47%. The logic is about a third of the estimate, and no logic is
+  added to reach a size.
+- The top's `scan_shift` mode still holds `scan_en` at 1. The enable also switches the `reg_clk` chain, and
+  with its 4.0 ns input budget that crossing cannot be bounded within the limits' 1.0 ns cap on
+  `set_max_delay` (`runs/t04_closure.rst`). The partition's mode times it free.
+
+Release 1.0 (`doc/release_notes.rst`) comes from the database of run t04. On the clean rebuild, the
+partition's `signoff run --release` gives SIGNOFF PASS and the top's SIGNOFF FAIL, on drc alone, the open 'tool:' item above (`runs/r1_release.rst`).
 
 **RTL freeze.** The RTL is frozen as of run t03. The floorplan uses a partition outline of 150 x 150 um and a
 top die of 640.008 x 456.84 um. A later RTL change needs a reason from a report, a review or a failing test.
@@ -59,9 +82,9 @@ its netlist, the early sign-off of both levels, and the failing cases of the pro
 
 Other targets: `make synth`, `make equivalence`, `make layout-pbuf_partition`, `make layout-moab_pbuf`,
 `make signoff` (both levels from the committed files to GDS, the sign-off command on each, then the
-project's own scripts), `make -k signoff-scripts` with `make scripts-summary`, `make scan-sim`,
-`make xcheck`, `make pictures` and `make handoff` (the views of both levels for integration, after
-`make signoff`). The build folder is `build/`.
+project's own scripts), `make handoff` (the hand-off views of both levels, after `make signoff`),
+`make -k signoff-scripts` with `make scripts-summary`, `make scan-sim`, `make xcheck`, `make pictures`,
+`make bump-map` and `make ir-maps RUN=NAME`. The build folder is `build/`.
 
 ## Tools
 
@@ -80,6 +103,6 @@ tools named in `tools/README.rst`, which also says which tool runs each step.
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `scripts/` | the project's own checks and generators |
 | `tests/cases/` | inputs on which the project's own checks must fail |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, clock and integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | the tool include, synthesis script and tool notes |
