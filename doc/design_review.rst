@@ -5,7 +5,8 @@ Moab-PBUF design review
 Before design work the plan was checked against the requirements by working
 concrete cases through it, and each fault was kept only with a case that
 shows it (R1 to R12). A second reading of the plan found three more cases
-(S1 to S3). Each fix below is now part of the design specification or the
+(S1 to S3), and a reading of release 1.0 as a chip integrator reads it found
+two (T1, T2). Each fix below is now part of the design specification or the
 interface specification. The last column names the testbench run, layout
 check or script that covers the case.
 
@@ -165,3 +166,25 @@ check or script that covers the case.
        with both clocks running.
      - reset_reg (three orders of the two resets, read-back of the reset
        values), scan shift simulation
+   * - T1
+     - The top's ``scan_shift`` held ``scan_en`` at 1, so its capture cycle
+       and the enable's transitions were not timed at sign-off. One enable
+       switched the ``clk`` chains and the ``reg_clk`` chain, and its path
+       into the latter was a crossing that the 1.0 ns limit on
+       ``set_max_delay`` cannot bound with a 4.0 ns input budget.
+     - serious
+     - The ``reg_clk`` chain takes its own enable, ``scan_reg_en``, timed
+       against ``reg_clk`` (an RTL change after the freeze, for this case).
+       Both enables are free in ``scan_shift`` at both levels.
+     - sign-off of the top in ``scan_shift`` with both enables free, scan
+       capture simulation of the final netlists
+   * - T2
+     - The partition's timing views came from the layout's own extraction
+       and without derates, so the top read hold at the lanes into the
+       partitions up to 34 ps better than flat timing. A chip that times the
+       block with the top's model would under-fix hold at ``pt_in``.
+     - serious
+     - The views are written from the partition's sign-off parasitics with
+       sign-off's derates set, which the model carries into its setup and
+       hold arcs. The top derates the delay arcs as any cell's.
+     - timing model check of both models against flat timing, 5 ps

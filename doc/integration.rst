@@ -129,7 +129,8 @@ in    clk      400 ps       4.0 ns      ``test_mode``, ``scan_en``,
                                         ``mbist_en``, ``scan_in[34:0]``
 out   clk      400 ps       4.0 ns      ``mbist_done``, ``mbist_fail``,
                                         ``scan_out[34:0]``
-both  reg_clk  4.0 ns       4.0 ns      ``scan_in[35]``, ``scan_out[35]``
+in    reg_clk  4.0 ns       4.0 ns      ``scan_reg_en``, ``scan_in[35]``
+out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ====  =======  ===========  ==========  ========================================
 
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
@@ -228,17 +229,18 @@ so a chain with an odd number of flops inverts.
   synchronizers, so that ``rst_n`` and ``reg_rst_n`` act directly, and it holds
   ``wr_ready`` and ``rq_ready`` low. The other outputs follow the chain
   contents, and the neighbours must ignore them. ``mbist_en`` stays low.
-- ``scan_en`` high shifts and low captures. Both clocks run at 100 MHz at most,
-  for shift and for capture.
+- ``scan_en`` high shifts chains 0 to 34 and low captures. ``scan_reg_en`` does
+  the same for chain 35, the ``reg_clk`` domain. The tester normally drives
+  both together. Both clocks run at 100 MHz at most, for shift and for capture.
 - After scan, both resets follow as in the section Resets.
 
-In the block's ``scan_shift`` timing mode, ``test_mode`` and ``scan_en`` are
-held at 1 and ``mbist_en`` at 0 by case analysis, so the shift cycle is timed at
-sign-off. The capture cycle and the transitions of ``scan_en`` are timed only by
-the layout constraints, which bound ``scan_en`` to the 10 ns test clock period.
-Inside the partition, sign-off times ``scan_en`` free with its input budget. Give
-``scan_en`` a full test clock period to settle before the first capture or shift
-edge. It reaches 5,742 sinks through the block's own buffer tree.
+In the block's ``scan_shift`` timing mode, ``test_mode`` is held at 1 and
+``mbist_en`` at 0 by case analysis, and both scan enables are free with 40% of
+their own clock, so that shift, capture and the enables' transitions are all
+timed at sign-off. ``scan_en`` is timed against ``clk`` and reaches only ``clk``
+registers, and ``scan_reg_en`` against ``reg_clk`` and reaches only the 86
+flops of chain 35, so neither enable crosses between the clocks. Each reaches
+its sinks through the block's own buffer tree.
 
 
 Memory test

@@ -360,10 +360,17 @@ Test and memory test
    * - ``scan_en``
      - in
      - 1
-     - static
+     - clk
      - west
      - 40%
-     - shift enable
+     - shift enable of chains 0 to 34
+   * - ``scan_reg_en``
+     - in
+     - 1
+     - reg_clk
+     - west
+     - 40%
+     - shift enable of chain 35
    * - ``scan_in``
      - in
      - 36
@@ -755,8 +762,10 @@ Scan
 ----
 
 - ``test_mode`` high selects scan test and bypasses the reset synchronizers.
-  ``scan_en`` high shifts, and low captures. Both clocks run at 100 MHz at
-  most.
+  ``scan_en`` high shifts chains 0 to 34 on ``clk``, and low captures.
+  ``scan_reg_en`` does the same for chain 35 on ``reg_clk``. Each enable must
+  settle within 40% of its own clock's period before the next edge, and the
+  tester normally drives both together. Both clocks run at 100 MHz at most.
 - ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 31 are
   the partitions' (chain 4p+j is chain j of partition p), 32 to 35 are the
   top's, and chain 35 is on ``reg_clk``. Lengths and inversions come from the

@@ -326,13 +326,13 @@ SRAMs 10%.
      - Case analysis
      - Use
    * - ``func``
-     - scan_en=0, test_mode=0, mbist_en=0
+     - scan_en=0, scan_reg_en=0, test_mode=0, mbist_en=0
      - traffic
    * - ``scan_shift``
-     - test_mode=1, mbist_en=0; scan_en=1 at the top, free in the partition
-     - chains shift (and in the partition capture) at 100 MHz
+     - test_mode=1, mbist_en=0; scan_en and scan_reg_en free
+     - chains shift and capture at 100 MHz
    * - ``mbist``
-     - scan_en=0, test_mode=0, mbist_en=1
+     - scan_en=0, scan_reg_en=0, test_mode=0, mbist_en=1
      - MBIST engines drive the SRAMs at 1 GHz
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
@@ -501,14 +501,12 @@ budgets therefore meets flat timing.
   the block's edges the 550 ps covers the top port's budget and 100 ps for the
   margin buffer.
 - ``test_mode`` and ``mbist_en`` are constant by case analysis in each mode,
-  and ``scan_en`` in ``func`` and ``mbist``. In the partition's ``scan_shift``,
-  ``scan_en`` is free with its 40% budget, so that the shift cycle, the capture
-  cycle and the enable's own transitions are all timed at the 100 MHz test
-  clock. The top holds it at 1 in that mode, because it also switches the
-  ``reg_clk`` chain, and that crossing cannot be bounded within the 1.0 ns
-  limit on ``set_max_delay`` with a 4.0 ns input budget. Scan ports
-  are timed in ``scan_shift`` and split the 10 ns period evenly, because the
-  top port already takes 40% on the other side.
+  and the scan enables in ``func`` and ``mbist``. In ``scan_shift`` the scan
+  enables are free with their 40% budget at both levels, so that the shift
+  cycle, the capture cycle and the enables' own transitions are all timed at
+  the 100 MHz test clock. Scan ports are timed in ``scan_shift`` and split the
+  10 ns period evenly, because the top port already takes 40% on the other
+  side.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +603,7 @@ Test
   invert. Flops are swapped after the floorplan and chains are stitched by
   location after the first global placement.
 - Each partition has four chains and the top has four more, one of them on
-  ``reg_clk``. Their mapping to ``scan_in`` and ``scan_out`` is given in the
+  ``reg_clk`` with its own enable, ``scan_reg_en`` (see below). Their mapping to ``scan_in`` and ``scan_out`` is given in the
   interface specification, section Scan. Chain lengths at each level are within
   20% of each other, and no chain ends on the first stage of a synchronizer.
   ``scan_out`` is tied to 0 in the RTL.
@@ -613,6 +611,17 @@ Test
   the read assembly and the spine data stages, with ``test_enable`` tied to
   ``scan_en``.
 - ``test_mode`` bypasses the reset synchronizers.
+- The ``reg_clk`` chain has a scan enable of its own, ``scan_reg_en``, timed
+  against ``reg_clk``, and ``scan_en`` reaches ``clk`` registers only. With one
+  enable for both domains, its path into the ``reg_clk`` chain was a crossing
+  that the 1.0 ns limit on ``set_max_delay`` cannot bound with a 4.0 ns input
+  budget, so the top's capture cycle went untimed at sign-off. A test clock mux
+  that moves the register domain onto ``clk`` in test would remove the crossing
+  as well, but it puts a cell into the functional ``reg_clk`` tree, needs that
+  branch balanced into the ``clk`` tree while ``test_mode`` is high, and turns
+  the synchronized register crossing into same-clock paths that need hold
+  repair in test. The second enable changes no clock, and each domain keeps its
+  own chain, enable and budget.
 - Each partition's MBIST engine runs March C- on its 12 SRAMs in parallel,
   through muxes in each bank in front of the SRAM pins, and reports done and
   fail. The top ANDs the eight done outputs and ORs the fail outputs.

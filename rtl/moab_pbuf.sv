@@ -51,6 +51,7 @@ module moab_pbuf
   // test
   input  logic                           test_mode,
   input  logic                           scan_en,
+  input  logic                           scan_reg_en,  // enable of the reg_clk chain
   input  logic [SCAN_CHAINS-1:0]         scan_in,
   output logic [SCAN_CHAINS-1:0]         scan_out,
   input  logic                           mbist_en,
@@ -89,10 +90,12 @@ module moab_pbuf
     .mbist_fail       (mbist_fail)
   );
 
-  // Top chains are stitched in the layout.
+  // Top chains are stitched in the layout, chain 35 with its own enable on reg_clk.
   logic [SCAN_CHAINS-TOP_CHAIN-1:0] unused_top_scan_in;
+  logic                             unused_scan_reg_en;
 
   assign unused_top_scan_in               = scan_in[SCAN_CHAINS-1:TOP_CHAIN];
+  assign unused_scan_reg_en               = scan_reg_en;
   assign scan_out[SCAN_CHAINS-1:TOP_CHAIN] = '0;
 
   // WRITE INPUT

@@ -123,6 +123,7 @@ module pbuf_tb;
     .reg_rdata     (reg_rdata),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
+    .scan_reg_en   (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .mbist_en      (mbist_en),

@@ -56,7 +56,7 @@ set register_out [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -max 4000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
-# test ports, chain 35 on reg_clk
+# test ports, chain 35 and its enable on reg_clk
 set core_chain_in {}
 set core_chain_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -69,8 +69,8 @@ set_input_delay {*}$core -min 0 $test_in
 set test_out [get_ports [concat {mbist_done mbist_fail} $core_chain_out]]
 set_output_delay {*}$core -max $floor $test_out
 set_output_delay {*}$core -min 0 $test_out
-set_input_delay {*}$register -max 4000 [get_ports {scan_in[35]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[35]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_reg_en scan_in[35]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_reg_en scan_in[35]}]
 set_output_delay {*}$register -max 4000 [get_ports {scan_out[35]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[35]}]
 

@@ -85,6 +85,7 @@ module pbuf_xcheck_tb;
     .reg_rdata     (reg_rdata),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
+    .scan_reg_en   (1'b0),
     .scan_in       ('0),
     .scan_out      (scan_out),
     .mbist_en      (mbist_en),
