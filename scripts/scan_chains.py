@@ -182,9 +182,11 @@ class Graph:
                 found.append((kind, name, cell, inverted))
         return found
 
+    # Each flop of a chain is kept as its hierarchical name, the inversion from the chain's scan input to its
+    # scan input, and its output pin.
     def trace(self, chain):
         net = f"scan_in[{chain}]"
-        length, inverted, flops, path = 0, False, [], []
+        length, inverted, flops, path, order = 0, False, [], [], []
         while True:
             ends = self.ends(net, inverted)
             if not ends:
@@ -196,11 +198,12 @@ class Graph:
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     raise NetlistError(f"chain {chain} ends at {name}")
-                return {"length": length, "inverted": inverted, "flops": flops, "path": path}
+                return {"length": length, "inverted": inverted, "flops": flops, "path": path, "order": order}
             if kind == "flop":
                 if name in flops:
                     raise NetlistError(f"chain {chain} loops back to {name}")
                 output = "QN" if "QN" in self.outputs[name] else "Q"
+                order.append([[name], inverted, output])
                 inverted ^= output == "QN"
                 length += 1
                 flops.append(name)
@@ -210,6 +213,9 @@ class Graph:
                 if index not in self.blocks[master]:
                     raise NetlistError(f"no chain {index} of {master} in its table")
                 inner = self.blocks[master][index]
+                if "flops" not in inner:
+                    raise NetlistError(f"the table of {master} lists no flops of its chain {index}")
+                order.extend([[name] + flop, inverted ^ parity, output] for flop, parity, output in inner["flops"])
                 length += inner["length"]
                 inverted ^= inner["inverted"]
                 path.append(f"{name} chain {index}")
@@ -227,6 +233,9 @@ def main():
                         help="chains of a hardened block, from an earlier run of this script")
     parser.add_argument("--json", required=True, type=pathlib.Path)
     parser.add_argument("--svh", required=True, type=pathlib.Path)
+    parser.add_argument("--flops-svh", type=pathlib.Path,
+                        help="the output, D and clock pins of every chain flop, read by hierarchy below --scope")
+    parser.add_argument("--scope", default="dut", help="the testbench's instance of the level")
     arguments = parser.parse_args()
 
     blocks = {}
@@ -255,6 +264,9 @@ def main():
         missing = sorted(set(graph.scan_flops) - set(on_chain))
         if missing:
             raise NetlistError(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+        for chain, result in chains.items():
+            if len(result["order"]) != result["length"]:
+                raise NetlistError(f"chain {chain} has {result['length']} flops but lists {len(result['order'])}")
     except NetlistError as error:
         sys.exit(f"scan chains of {arguments.top}: {error}")
 
@@ -266,7 +278,8 @@ def main():
 
     arguments.json.parent.mkdir(parents=True, exist_ok=True)
     arguments.json.write_text(json.dumps(
-        {chain: {"length": result["length"], "inverted": result["inverted"]} for chain, result in chains.items()},
+        {chain: {"length": result["length"], "inverted": result["inverted"], "flops": result["order"]}
+         for chain, result in chains.items()},
         indent=1))
     lengths = ", ".join(str(chains[chain]["length"]) for chain in range(width))
     inversions = ", ".join(str(int(chains[chain]["inverted"])) for chain in range(width))
@@ -274,6 +287,37 @@ def main():
         f"localparam int CHAINS = {width};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
         f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inversions}}};\n")
+    if arguments.flops_svh:
+        arguments.flops_svh.write_text(flops_svh(chains, width, arguments.scope))
+
+
+# FLOP TABLE
+# Both values of a flop are given as the scan input bit that stands for them: chain_state[chain][position]
+# is the bit that was shifted in to reach the flop's present state, and chain_next the bit for its D pin.
+# chain_clock is its clock pin, which a clock gate may hold low. Position 0 is next to scan_in.
+def flops_svh(chains, width, scope):
+    longest = max(result["length"] for result in chains.values())
+    blocks = ", ".join('"' + ",".join(entry.split()[0] for entry in chains[chain]["path"]) + '"'
+                       for chain in range(width))
+    lines = [f"localparam int CHAIN_LONGEST = {longest};",
+             f"localparam string CHAIN_BLOCK [CHAINS] = '{{{blocks}}};",
+             "wire [CHAIN_LONGEST-1:0] chain_state [CHAINS];",
+             "wire [CHAIN_LONGEST-1:0] chain_next [CHAINS];",
+             "wire [CHAIN_LONGEST-1:0] chain_clock [CHAINS];"]
+    for chain in range(width):
+        for position, (path, parity, output) in enumerate(chains[chain]["order"]):
+            state = "~" if parity ^ (output == "QN") else ""
+            following = "~" if parity else ""
+            lines.append(f"assign chain_state[{chain}][{position}] = {state}{reference(scope, path, output)};")
+            lines.append(f"assign chain_next[{chain}][{position}] = {following}{reference(scope, path, 'D')};")
+            lines.append(f"assign chain_clock[{chain}][{position}] = {reference(scope, path, 'CLK')};")
+    return "\n".join(lines) + "\n"
+
+
+# An escaped name ends at white space, so a space comes before the dot that follows it.
+def reference(scope, path, pin):
+    parts = [scope] + path + [pin]
+    return "".join(part + (" ." if part.startswith("\\") else ".") for part in parts[:-1]) + parts[-1]
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ module moab_pbuf_scan_tb;
   import pbuf_pkg::*;
 
   `include "chains.svh"
+  `include "chain_flops.svh"
 
   localparam real PERIOD_NS   = 10.0;    // both clocks, in phase, in scan_shift and after it
   localparam real RESET_NS    = 100.0;
@@ -17,6 +18,7 @@ module moab_pbuf_scan_tb;
   logic                   reg_rst_n = 1'b1;
   logic                   test_mode = 1'b1;
   logic                   scan_en = 1'b1;
+  logic                   scan_reg_en = 1'b1;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic                   reg_req = 1'b0;
@@ -80,6 +82,7 @@ module moab_pbuf_scan_tb;
     .reg_rdata     (reg_rdata),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
+    .scan_reg_en   (scan_reg_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .mbist_en      (1'b0),
@@ -97,7 +100,21 @@ module moab_pbuf_scan_tb;
     end
   endfunction
 
+  // The reg_clk chain has its own enable, which moves with scan_en.
+  task automatic scan_enables(input logic value);
+    scan_en     = value;
+    scan_reg_en = value;
+  endtask
+
+  function automatic string chain_domain(int chain);
+    if (CHAIN_BLOCK[chain] != "") begin
+      return CHAIN_BLOCK[chain];
+    end
+    return (chain == SCAN_CHAINS - 1) ? "reg_clk" : "clk";
+  endfunction
+
   `include "shift_chains.svh"
+  `include "capture_chains.svh"
 
   // OUTPUTS AFTER THE RESETS
   // No request is offered, so nothing may come out, and nothing may be unknown.
@@ -118,7 +135,7 @@ module moab_pbuf_scan_tb;
   // Both resets, with rst_n released after reg_rst_n has been low across two reg_clk edges.
   task automatic both_resets();
     @(negedge clk);
-    scan_en   = 1'b0;
+    scan_enables(1'b0);
     test_mode = 1'b0;
     scan_in   = '0;
     @(negedge clk);
@@ -178,6 +195,7 @@ module moab_pbuf_scan_tb;
       fail($sformatf("the chain table has %0d chains, the block %0d", CHAINS, SCAN_CHAINS));
     end else begin
       shift_chains();
+      capture_chains();
       both_resets();
       read_back();
     end

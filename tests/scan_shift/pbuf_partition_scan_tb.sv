@@ -5,6 +5,7 @@ module pbuf_partition_scan_tb;
   import pbuf_pkg::*;
 
   `include "chains.svh"
+  `include "chain_flops.svh"
 
   localparam real PERIOD_NS   = 10.0;
   localparam int  RESET       = 20;
@@ -79,7 +80,16 @@ module pbuf_partition_scan_tb;
     end
   endfunction
 
+  task automatic scan_enables(input logic value);
+    scan_en = value;
+  endtask
+
+  function automatic string chain_domain(int chain);
+    return "clk";
+  endfunction
+
   `include "shift_chains.svh"
+  `include "capture_chains.svh"
 
   // RESET AFTER SCAN
   // After a core reset each bank sweeps its free list and then refills slots 0 to 3 in order.
@@ -129,6 +139,7 @@ module pbuf_partition_scan_tb;
       fail($sformatf("the chain table has %0d chains, the partition %0d", CHAINS, PART_CHAINS));
     end else begin
       shift_chains();
+      capture_chains();
       reset_and_refill();
     end
     if (errors == 0) begin
