@@ -102,13 +102,13 @@ ir-sources-pbuf_partition:
 
 # WHOLE SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the project's own scripts.
-# The partition comes first, since the top takes its views, GDS and sign-off run. SIGNOFF_FLAGS passes
-# options such as --record or -j to both sign-off runs.
+# The partition comes first, since the top takes its GDS, its sign-off run and the views written from that
+# run's parasitics. SIGNOFF_FLAGS passes options such as --record or -j to both sign-off runs.
 signoff:
 	$(MAKE) synth-pbuf_partition equivalence-pbuf_partition
 	$(MAKE) layout-pbuf_partition LAYOUT_TARGET=finish
-	$(MAKE) views-pbuf_partition
 	$(SIGNOFF) run signoff/pbuf_partition.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pbuf_partition
+	$(MAKE) views-pbuf_partition
 	$(MAKE) synth-moab_pbuf equivalence-moab_pbuf
 	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
 	$(SIGNOFF) run signoff/moab_pbuf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/moab_pbuf

@@ -1,35 +1,20 @@
-# LIBRARIES
-# One session holds one corner (VIEW_CORNER: SS, TT or FF), with the partition's view of that corner.
+# LIBRARIES, LAYOUT AND CONSTRAINTS
+# One session holds one corner (VIEW_CORNER: SS, TT or FF). The model is written from both levels' netlists and
+# sign-off parasitics, read flat as flat timing reads them. Through the partition's views, the wire behind
+# each partition input would count only as a pin load driven by an ideal ramp, which made the lanes' hold
+# up to 12 ps optimistic at SS. The derates stay, as sign-off applies them: the model takes them into its
+# setup and hold arcs, and the chip's own derates apply to its delay arcs, which come out without them.
 set corner $::env(VIEW_CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set names {
-  AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-}
-foreach vt {RVT LVT SLVT} {
-  foreach name $names {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $name $vt $corner]
-  }
-}
-read_liberty $::env(PARTITION_VIEWS)/pbuf_partition_[string tolower $corner].lib
-
-# LAYOUT
-# The sign-off extraction of this corner
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(PARASITICS)
-
-# CONSTRAINTS
-# The derates are left to the chip, which applies them to the model's arcs.
-set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/moab_pbuf/model.sdc
-unset_timing_derate
-set_propagated_clock [all_clocks]
+set ::env(CORNER) $corner
+set ::env(MODE) func
+set ::env(SDC) $::env(PROJECT_DIR)/constraints/moab_pbuf/model.sdc
+source $::env(PROJECT_DIR)/scripts/flat_design.tcl
 set_clock_latency -source 0 [all_clocks]
 
-# VIEWS
+# VIEW
 set views $::env(VIEWS_DIR)
 file mkdir $views
 write_timing_model -library_name moab_pbuf_[string tolower $corner] $views/moab_pbuf_[string tolower $corner].lib
-if { $corner == "SS" } {
-  write_abstract_lef -bloat_occupied_layers $views/moab_pbuf.abstract.lef
-}
+# the cell and net derates of the constraints
+source $::env(PROJECT_DIR)/flow/common/clock_tree_derate.tcl
+derate_clock_tree_paths $views/moab_pbuf_[string tolower $corner].lib 0.95 1.05
