@@ -154,9 +154,11 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
 	touch $@
 
 # EQUIVALENCE OF A LAYOUT NETLIST
-# The netlist of a layout stage against the RTL, in functional mode: scan_en is held at 0, and the scan
+# The netlist of a layout stage against the RTL, in functional mode: the scan enables are held at 0, and the scan
 # outputs, which the RTL ties low, are taken off both designs.
 EQ_STAGE ?= 3_place
+EQ_CONSTANTS_pbuf_partition = scan_en: 0
+EQ_CONSTANTS_moab_pbuf = scan_en: 0, scan_reg_en: 0
 layout_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 ALL_VT_LIBS = $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
         $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
@@ -179,7 +181,7 @@ equivalence-layout-%: $(BUILD)/synth/%/synth.v
 	sed -e 's#eq/synth.v#eq/layout.v#' \
 	    -e 's#^liberty_files: .*#liberty_files: [$(subst $() ,$(comma) ,$(strip $(ALL_VT_LIBS) $(SRAM_LIBS) $(SYNTH_MACRO_LIBS_$*)))]#' \
 	    $(BUILD)/synth/$*/eqcheck.yaml > $(BUILD)/eq_layout/$*/eqcheck.yaml
-	echo 'constants: {scan_en: 0}' >> $(BUILD)/eq_layout/$*/eqcheck.yaml
+	echo 'constants: {$(EQ_CONSTANTS_$*)}' >> $(BUILD)/eq_layout/$*/eqcheck.yaml
 	cd "$$(realpath $(BUILD)/eq_layout/$*)" && $(EQCHECK) --config eqcheck.yaml > eq/eqcheck.out 2>&1 \
 	    || { tail -n 5 eq/eqcheck.out; exit 1; }
 	@grep -h "Verdict" $(BUILD)/eq_layout/$*/eq/eqcheck.out
@@ -219,15 +221,17 @@ $(CELL_MODELS): scripts/cell_models.py
 sim_verdict = if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "$(1) PASS" ]; then echo "pass $(3)"; \
     else tail -n 12 $(2); echo "FAIL $(3) ($(2))"; exit 1; fi
 
-# SCAN SHIFT
+# SCAN SHIFT AND CAPTURE
 # Each level's stitched layout is written as a netlist, its chains are traced by scripts/scan_chains.py and
-# every chain is shifted in scan_shift mode from that table. The top's chains run through the partition's
-# netlist. SCAN_NETLIST_LEVEL takes another netlist in place of the layout's.
+# every chain is shifted in scan_shift mode from that table, then loaded, captured and unloaded against the
+# next state of its flops. The top's chains run through the partition's netlist. SCAN_NETLIST_LEVEL takes
+# another netlist in place of the layout's, and SCAN_TABLES_LEVEL another folder of chain tables.
 SCAN_STAGE ?= 3_place
 SCAN_BUILD ?= $(BUILD)/verif/scan
 SCAN_DB_pbuf_partition ?= $(call layout_results,pbuf_partition)/$(SCAN_STAGE).odb
 SCAN_DB_moab_pbuf ?= $(call layout_results,moab_pbuf)/$(SCAN_STAGE).odb
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(SCAN_BUILD)/$(1)/netlist.v)
+scan_tables = $(or $(SCAN_TABLES_$(1)),$(SCAN_BUILD)/$(1))
 SCAN_BLOCKS_moab_pbuf = --block pbuf_partition=$(SCAN_BUILD)/pbuf_partition/chains.json
 SCAN_FILES_moab_pbuf = $(call scan_netlist,pbuf_partition)
 
@@ -241,9 +245,10 @@ scan-sim-%: $(CELL_MODELS) FORCE
 	    $(LAYPNR) -exit scripts/write_netlist.tcl > $(SCAN_BUILD)/$*/netlist.log 2>&1 \
 	    || { tail -n 5 $(SCAN_BUILD)/$*/netlist.log; exit 1; })
 	$(PYTHON) scripts/scan_chains.py $(call scan_netlist,$*) --top $* $(SCAN_BLOCKS_$*) \
-	    --json $(SCAN_BUILD)/$*/chains.json --svh $(SCAN_BUILD)/$*/chains.svh
+	    --json $(SCAN_BUILD)/$*/chains.json --svh $(SCAN_BUILD)/$*/chains.svh \
+	    --flops-svh $(SCAN_BUILD)/$*/chain_flops.svh
 	@status=0; $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
-	    +incdir+$(SCAN_BUILD)/$* +incdir+tests/scan_shift $(CELL_MODELS) $(MACRO_MODELS) rtl/pbuf_pkg.sv $(SCAN_FILES_$*) \
+	    +incdir+$(call scan_tables,$*) +incdir+tests/scan_shift $(CELL_MODELS) $(MACRO_MODELS) rtl/pbuf_pkg.sv $(SCAN_FILES_$*) \
 	    $(call scan_netlist,$*) tests/scan_shift/$*_scan_tb.sv --top $*_scan_tb \
 	    > $(SCAN_BUILD)/$*/sim.log 2>&1 || status=$$?; \
 	    $(call sim_verdict,SCAN,$(SCAN_BUILD)/$*/sim.log,scan shift of $*)
@@ -298,25 +303,30 @@ $(BUILD)/scripts/partition_floorplan.log: FORCE
 	    > $@ 2>&1 || true
 
 # PARTITION VIEWS
-# The LEF abstract and one Liberty view per corner, each written in a session with that corner alone.
+# The LEF abstract and one Liberty view per corner, each written in a session with that corner alone, from
+# the parasitics of the partition's whole sign-off.
 VIEW_CORNERS = SS TT FF
 views-pbuf_partition:
 	@mkdir -p $(BUILD)/pbuf_partition/views
+	@for corner in $(VIEW_CORNERS); do test -r $(SIGNOFF_PARTITION)/parasitics/$$corner.spef \
+	    || { echo "views-pbuf_partition: no sign-off parasitics at $(SIGNOFF_PARTITION)/parasitics/$$corner.spef"; exit 1; }; done
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner RESULTS_DIR=$(abspath $(call layout_results,pbuf_partition)) PROJECT_DIR=$(CURDIR) \
+	        SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_PARTITION))/parasitics \
 	        VIEWS_DIR=$(abspath $(BUILD)/pbuf_partition/views) $(LAYPNR) -exit flow/pbuf_partition/views.tcl \
 	        > $(BUILD)/pbuf_partition/views/views_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/pbuf_partition/views/views_$$corner.log; exit 1; }; \
 	done
 
 # HAND-OFF
 # The top's timing model at each corner, its abstract, the standalone constraints of both levels and the check
-# of the model against flat timing, all from the routed layouts and the last whole sign-off's parasitics.
+# of both levels' models against flat timing, all from the routed layouts and the last whole sign-off's
+# parasitics.
 # Each session logs to build/handoff/logs.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func scan_shift mbist
 HANDOFF_PARTITION_VIEWS ?= $(BUILD)/pbuf_partition/views
-# The timing model is held to flat timing at the slow and fast corners.
+# The timing models are held to flat timing at the slow and fast corners.
 MODEL_CHECK_CORNERS = SS FF
 lower = $(shell echo $(1) | tr A-Z a-z)
 
@@ -333,14 +343,22 @@ define handoff_session
 endef
 
 .PHONY: handoff-model handoff-sdc timing-model-check
-handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/moab_pbuf/moab_pbuf_$(call lower,$(corner)).lib)
+handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/moab_pbuf/moab_pbuf_$(call lower,$(corner)).lib) \
+    $(HANDOFF)/work/moab_pbuf/moab_pbuf.abstract.lef
 
+# The model of each corner from both levels' netlists and sign-off parasitics, read flat
 $(HANDOFF)/work/moab_pbuf/moab_pbuf_%.lib: FORCE
+	@mkdir -p $(@D) $(HANDOFF)/work/model_$* $(HANDOFF)/logs && rm -f $@
+	@echo model_moab_pbuf_$*
+	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) TOP_RUN=$(abspath $(SIGNOFF_TOP)) PARTITION_RUN=$(abspath $(SIGNOFF_PARTITION)) \
+	    WORK=$(abspath $(HANDOFF))/work/model_$* PROJECT_DIR=$(CURDIR) VIEWS_DIR=$(abspath $(@D)) \
+	    $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/moab_pbuf/views.tcl > $(HANDOFF)/logs/model_moab_pbuf_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/model_moab_pbuf_$*.log; exit 1; }
+
+$(HANDOFF)/work/moab_pbuf/moab_pbuf.abstract.lef: FORCE
 	@mkdir -p $(@D) && rm -f $@
-	$(call handoff_session,model_moab_pbuf_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
-	    RESULTS_DIR=$(abspath $(call layout_results,moab_pbuf)) \
-	    PARASITICS=$(abspath $(SIGNOFF_TOP))/parasitics/$(shell echo $* | tr a-z A-Z).spef \
-	    PARTITION_VIEWS=$(abspath $(HANDOFF_PARTITION_VIEWS)) PROJECT_DIR=$(CURDIR) VIEWS_DIR=$(abspath $(@D)),flow/moab_pbuf/views.tcl)
+	$(call handoff_session,abstract_moab_pbuf,RESULTS_DIR=$(abspath $(call layout_results,moab_pbuf)) \
+	    VIEWS_DIR=$(abspath $(@D)),flow/moab_pbuf/abstract.tcl)
 
 # Each mode and corner is written, then read back alone in a session of its own.
 handoff-sdc: handoff-sdc-pbuf_partition handoff-sdc-moab_pbuf
@@ -360,13 +378,27 @@ handoff-sdc-%: FORCE
 	    grep -A1 '^pass  standalone' $$log.check.log; \
 	done; done
 
-# Flat timing of both levels from the last whole sign-off, against the hand-off's model at each corner
-timing-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),timing-model-check-$(corner))
-timing-model-check-%: FORCE
-	@mkdir -p $(HANDOFF)/work/timing_model_check/$* $(HANDOFF)/logs
-	@status=0; MODEL=$(abspath $(HANDOFF))/moab_pbuf/moab_pbuf_$(call lower,$*).lib TOP_RUN=$(SIGNOFF_TOP) \
-	    PARTITION_RUN=$(SIGNOFF_PARTITION) CORNER=$* WORK=$(HANDOFF)/work/timing_model_check/$* \
-	    $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit scripts/timing_model_check.tcl \
-	    > $(HANDOFF)/logs/timing_model_check_$*.log 2>&1 || status=$$?; \
-	    grep -E '^(pass|FAIL|cannot run)  model|^cannot run' $(HANDOFF)/logs/timing_model_check_$*.log; \
-	    [ $$status -eq 0 ] || tail -n 20 $(HANDOFF)/logs/timing_model_check_$*.log; exit $$status
+# The Liberty models of both levels against flat timing from the last whole sign-off, one session for each
+# level and corner, and then one table of the arc classes of all of them for the documents
+TOP_MODELS ?= $(HANDOFF)/moab_pbuf
+PARTITION_MODELS ?= $(HANDOFF)/pbuf_partition
+MODEL_CHECK_LEVELS = pbuf_partition moab_pbuf
+MODEL_CHECK_WORK = $(HANDOFF)/work/timing_model_check
+timing-model-check: FORCE
+	@mkdir -p $(MODEL_CHECK_WORK) $(HANDOFF)/logs
+	@status=0; table=$(MODEL_CHECK_WORK)/timing_model_classes.tsv; rm -f $$table; \
+	for level in $(MODEL_CHECK_LEVELS); do for corner in $(MODEL_CHECK_CORNERS); do \
+	    case $$level in moab_pbuf) models=$(abspath $(TOP_MODELS));; *) models=$(abspath $(PARTITION_MODELS));; esac; \
+	    name=$${level}_$$(echo $$corner | tr A-Z a-z); work=$(abspath $(MODEL_CHECK_WORK))/$$name; \
+	    log=$(HANDOFF)/logs/timing_model_check_$$name.log; result=0; rm -f $$work/timing_model_classes.tsv; \
+	    LEVEL=$$level MODEL=$$models/$$name.lib CORNER=$$corner TOP_RUN=$(abspath $(SIGNOFF_TOP)) \
+	        PARTITION_RUN=$(abspath $(SIGNOFF_PARTITION)) WORK=$$work $(LAYPNR) -no_init -threads $(TOOL_THREADS) \
+	        -exit scripts/timing_model_check.tcl > $$log 2>&1 || result=$$?; \
+	    grep -E '^(pass|FAIL|cannot run)|^ +(optimistic|pessimistic) ' $$log; \
+	    [ $$result -eq 0 ] || { status=1; [ $$result -eq 1 ] || tail -n 20 $$log; }; \
+	    if [ -r $$work/timing_model_classes.tsv ]; then \
+	        [ -s $$table ] || head -n 1 $$work/timing_model_classes.tsv > $$table; \
+	        tail -n +2 $$work/timing_model_classes.tsv >> $$table; \
+	    fi; \
+	done; done; \
+	[ ! -s $$table ] || echo "classes of every model: $$table"; exit $$status
