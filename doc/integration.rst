@@ -158,7 +158,8 @@ Reset          Minimum low  Release
 
 After power-up and after scan, the chip's reset control must give both resets:
 
-1. Drive ``test_mode`` and ``scan_en`` low, with both clocks running.
+1. Drive ``test_mode``, ``scan_en`` and ``scan_reg_en`` low, with both clocks
+   running.
 2. Assert ``rst_n`` and ``reg_rst_n``, in either order.
 3. Release ``rst_n`` only after ``reg_rst_n`` has been low across at least two
    rising edges of ``reg_clk``. This clears a register request that scan may
@@ -228,7 +229,8 @@ so a chain with an odd number of flops inverts.
 - ``test_mode`` is high through the whole scan test. It bypasses both reset
   synchronizers, so that ``rst_n`` and ``reg_rst_n`` act directly, and it holds
   ``wr_ready`` and ``rq_ready`` low. The other outputs follow the chain
-  contents, and the neighbours must ignore them. ``mbist_en`` stays low.
+  contents, and the neighbours must ignore them. ``mbist_en`` stays low, and
+  both resets stay high and static through shift and capture.
 - ``scan_en`` high shifts chains 0 to 34 and low captures. ``scan_reg_en`` does
   the same for chain 35, the ``reg_clk`` domain. The tester normally drives
   both together. Both clocks run at 100 MHz at most, for shift and for capture.
@@ -386,15 +388,27 @@ SDC               func, scan_shift,   standalone, one for each mode and
   the one the chip balances to.
 - Check the folder against ``files.sha256`` before use.
 
-The top's Liberty model is held to flat timing of the same port paths at SS and
-FF (``make timing-model-check``). The check fails when a path differs by more
-than its tolerance of 35 ps. The TT view is not compared. Paths that stay in
-the top agree within 2.4 ps, but the arcs at the partitions' lane and scan pins
-differ by up to 34 ps at SS and 16 ps at FF, because the partition's views are
-written from the layout's own extraction and without derates on their check
-arcs, while flat timing reads the sign-off parasitics and derates the
-partition's inside. The model is optimistic on hold at those pins by that
-much, and the top's layout keeps 25 ps more hold margin there for it.
+Both levels' Liberty models are held to flat timing of the same port paths at
+SS and FF (``make timing-model-check``): the partition's views against the
+partition's own timing, and the top's model against flat timing of the whole
+block. An arc fails when it differs by more than 5 ps. The TT views are not
+compared. The partition's views are written from its sign-off parasitics with
+sign-off's derates set. The model takes the derates into its setup and hold
+arcs, while its delay arcs come out without them and take the chip's derates
+like any cell's, and its clock tree paths are scaled by the early and late
+derates after writing. The top's model is written from both levels' netlists
+and sign-off parasitics, read flat.
+
+@MODEL_TABLE@
+
+- Apply the chip's cell derates to the models' delay arcs, as to any cell, and
+  no derate to their setup and hold arcs, which carry the block's own.
+- The top's own sign-off still times the partitions through the partition's
+  views. There, the wire behind each partition input counts only as a pin load
+  driven by an ideal ramp, so hold on the lanes into the first partition of
+  each row reads up to about 12 ps better than flat timing at SS. The top's
+  layout keeps 25 ps more hold margin at the partitions' clock pins for it, and
+  the flat timing script holds every mode at SS and FF. @LANE_FIGURES@
 
 
 Estimates and open items

@@ -736,7 +736,8 @@ Sequences
 
 After power-up and after scan both resets are required:
 
-1. ``test_mode`` and ``scan_en`` are low and both clocks run.
+1. ``test_mode``, ``scan_en`` and ``scan_reg_en`` are low and both clocks
+   run.
 2. ``rst_n`` and ``reg_rst_n`` are asserted, in either order.
 3. ``rst_n`` is released only after ``reg_rst_n`` has been low across at least
    two rising edges of ``reg_clk``, so that a stale register request left by
@@ -765,7 +766,9 @@ Scan
   ``scan_en`` high shifts chains 0 to 34 on ``clk``, and low captures.
   ``scan_reg_en`` does the same for chain 35 on ``reg_clk``. Each enable must
   settle within 40% of its own clock's period before the next edge, and the
-  tester normally drives both together. Both clocks run at 100 MHz at most.
+  tester normally drives both together. Both clocks run at 100 MHz at most,
+  and ``rst_n`` and ``reg_rst_n`` stay high and static through shift and
+  capture, since the bypass passes them straight to the registers.
 - ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. Chains 0 to 31 are
   the partitions' (chain 4p+j is chain j of partition p), 32 to 35 are the
   top's, and chain 35 is on ``reg_clk``. Lengths and inversions come from the

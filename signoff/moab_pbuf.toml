@@ -49,6 +49,12 @@ modes = ["func", "mbist"]
 reason = "asynchronous reset pins, released through the reset synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["scan_shift"]
+reason = "in scan test test_mode bypasses both reset synchronizers, so the resets act directly on the registers through the capture logic; the tester holds both static through shift and capture, as the integration notes' scan sequence says"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_core.acknowledge"]
 reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchronizer"
