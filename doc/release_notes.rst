@@ -2,6 +2,37 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.0.1
+=============
+
+Release 1.0.1 repairs the top's rows of the sign-off record. Release 1.0 kept
+the top's figures of run t04's whole sign-off in ``runs/signoff.csv``, and run
+t04 had timed ``scan_shift`` with false paths on ``scan_en`` that commit
+a2ed8d4 took out before the release. A whole sign-off of the released design
+times 58,183 endpoints with 11 exceptions covering 1,786, against the recorded
+63,925, 13 and 13,270, so a clean rebuild of 7c5c9d9 failed ``record`` at the
+top, and ``make signoff`` did not reach the project's scripts.
+
+The design, constraints and layout are those of release 1.0. The top's rows
+now come from the whole sign-off with ``--record`` of a clean rebuild of
+7c5c9d9 (``runs/r2_release.rst``), and the release commit is the one that
+adds this section. A record row is written only by a ``--record`` run on the
+same constraints and layout as the commit that holds it.
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from a fresh clone at its commit, with the locked
+limits in place for the sign-off command's ``lock`` check:
+
+.. code-block:: sh
+
+   git checkout COMMIT
+   make signoff SIGNOFF_FLAGS="-j 6"
+   make handoff
+
+Run one whole sign-off of the top at a time, since each takes about 16 GB.
+
 Release 1.0
 ===========
 

@@ -39,6 +39,11 @@ Runs
 The top's release run stands in for the killed step: it runs every check of a whole sign-off on the same
 build, under the release bars.
 
+Correction. The top's record rows that stayed those of run t04 came from a sign-off with false paths on
+``scan_en`` that a2ed8d4 had taken out, so they did not describe the released constraints: a whole
+sign-off of the released design times 58,183 endpoints with 11 exceptions covering 1,786, against the
+recorded 63,925, 13 and 13,270. Release 1.0.1 rewrites those rows from the clean rebuild of run r2.
+
 Hand-off file list
 ------------------
 

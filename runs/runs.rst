@@ -120,3 +120,14 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 9,307 M4.W.3 markers on SRAM pins
      - 4,803 (top)
      - :doc:`r1_release`
+   * - r2
+     - both
+     - clean rebuild of 7c5c9d9 with --record: partition SIGNOFF PASS; top SIGNOFF OPEN (drc, tool row);
+       the top's record rows rewritten (release 1.0.1)
+     - +36.7 (sign-off)
+     - 0
+     - +8.4 (sign-off); flat +10.0
+     - 31 tracks on 31 edges
+     - 9,307 M4.W.3 markers on SRAM pins
+     - 4,803 (top)
+     - :doc:`r2_release`

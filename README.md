@@ -15,9 +15,10 @@ and the IR maps in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps`).
 
 ## Targets and results
 
-Every figure comes from run t04 (`runs/t04_closure.rst`) and was given again by the clean rebuild of
-release 1.0, `make signoff` on a fresh checkout of commit a2ed8d4 (`runs/r1_release.rst`,
-`runs/signoff.csv`). The SRAM views are typical only, so every figure on a path through an SRAM, and the
+Every figure comes from run t04 (`runs/t04_closure.rst`) and was given again by the clean rebuilds of
+release 1.0 (`make signoff` on a fresh checkout of commit a2ed8d4, `runs/r1_release.rst`) and of release
+1.0.1 (commit 7c5c9d9, `runs/r2_release.rst`). The rows of `runs/signoff.csv` come from run r2's whole
+sign-off of both levels with `--record`. The SRAM views are typical only, so every figure on a path through an SRAM, and the
 SRAM power, is an estimate.
 
 | Target | Specification | Measured | Run | Met |
@@ -65,7 +66,11 @@ Open, each with its row in `signoff/pending`:
   `set_max_delay` (`runs/t04_closure.rst`). The partition's mode times it free.
 
 Release 1.0 (`doc/release_notes.rst`) comes from the database of run t04. On the clean rebuild, the
-partition's `signoff run --release` gives SIGNOFF PASS and the top's SIGNOFF FAIL, on drc alone, the open 'tool:' item above (`runs/r1_release.rst`).
+partition's `signoff run --release` gives SIGNOFF PASS and the top's SIGNOFF FAIL, on drc alone, the open
+'tool:' item above (`runs/r1_release.rst`). Release 1.0.1 has the same design and layout, and repairs the
+top's record rows, which release 1.0 had kept from run t04's constraints: `make signoff` on a fresh
+checkout gives the partition SIGNOFF PASS and the top SIGNOFF OPEN on the drc row alone, and then runs the
+project's scripts (`runs/r2_release.rst`).
 
 **RTL freeze.** The RTL is frozen as of run t03. The floorplan uses a partition outline of 150 x 150 um and a
 top die of 640.008 x 456.84 um. A later RTL change needs a reason from a report, a review or a failing test.
