@@ -199,10 +199,12 @@ How the trees are built
   earlier, and global-route estimates read the whole tree about 40 ps later
   than extraction. The figures here are the extracted ones.
 
-``scan_en`` is buffered as a high-fanout net that drives 5,742 sinks. Its paths
-are bounded to the 10 ns shift period in the layout constraints, so that timing
-repair does not chase them at 1 GHz. The top's ``scan_shift`` sign-off mode
-holds it at 1.
+``scan_en`` is buffered as a high-fanout net that drives the ``clk`` registers'
+enables, the clock gates' test enables and the partitions' ``scan_en`` pins.
+Its paths are bounded to the 10 ns shift period in the layout constraints, so
+that timing repair does not chase them at 1 GHz. ``scan_reg_en`` drives the 86
+flops of chain 35 and is timed against ``reg_clk``. The top's ``scan_shift``
+sign-off mode leaves both free.
 
 
 Run

@@ -8,8 +8,10 @@ traffic manager. It holds eight copies of the hardened partition
 runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
-specification, sections Floorplan and Power grid. All figures below come from
-run t04, the last run of both levels to GDS and sign-off.
+specification, sections Floorplan and Power grid. The figures below come from
+run r3, the clean rebuild of release 1.1, where a section says so, and
+otherwise from run t04. The partition's layout is the same in both, and the
+top's differs in its clock tree and hold buffers.
 
 
 Outline
@@ -136,9 +138,9 @@ out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
 ns from the pin to the synchronizers, and they have no hold check. The test
 inputs are constant by case analysis in the modes that do not use them. At the
-sign-off of run t04 the block met every budget with a worst setup slack of
-+36.7 ps and a worst hold slack of +8.4 ps over every mode and corner. Flat
-timing of both levels gives +21.1 ps and +10.0 ps.
+sign-off of run r3 the block met every budget with a worst setup slack of
++32.2 ps and a worst hold slack of +8.5 ps over every mode and corner. Flat
+timing of both levels gives +21.1 ps and +11.1 ps.
 
 
 Resets
@@ -210,7 +212,7 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run t04, whose shift simulation passed.
+netlists of run r3, whose shift and capture simulation passed.
 
 ================  =================================  =======  =====  =======
 Chains            Contents                           Clock    Flops  Inverts
@@ -310,6 +312,7 @@ Copy          VDD top     VDD at      VSS top     VSS at
 ============  ==========  ==========  ==========  ==========
 
 The partition's own drop is 2.824 mV on VDD and 3.585 mV on VSS in every copy.
+Run r3 gave the same figures within 0.01 mV.
 The worst placement is ``u_part_4`` on VDD, at 2.44%.
 
 
@@ -399,7 +402,22 @@ like any cell's, and its clock tree paths are scaled by the early and late
 derates after writing. The top's model is written from both levels' netlists
 and sign-off parasitics, read flat.
 
-@MODEL_TABLE@
+=================  ===============  ===============  ===============  ===============
+Class              Partition SS     Partition FF     Top SS           Top FF
+=================  ===============  ===============  ===============  ===============
+clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      -0.01 / 0.00
+address            0.00 / +0.62     0.00 / +0.25     0.00 / +1.63     0.00 / +0.80
+request            -0.01 / 0.00     -0.01 / 0.00     0.00 / +1.51     0.00 / +1.89
+read data          0.00 / +0.64     0.00 / +0.27     0.00 / +1.60     0.00 / +0.81
+lanes              -0.01 / +0.72    -0.01 / +0.31    -0.01 / +1.66    -0.01 / +0.82
+register port                                        -0.01 / +2.52    -0.01 / +1.74
+scan and test      0.00 / +0.56     0.00 / +0.26     0.00 / +1.77     0.00 / +1.09
+=================  ===============  ===============  ===============  ===============
+
+Each entry gives the worst optimistic and the worst pessimistic arc of the
+class in ps, model less flat timing, from ``make timing-model-check`` on the
+hand-off of run r3. A negative difference on a setup, hold or late delay arc,
+or a positive one on an early delay arc, is optimistic.
 
 - Apply the chip's cell derates to the models' delay arcs, as to any cell, and
   no derate to their setup and hold arcs, which carry the block's own.
@@ -408,7 +426,10 @@ and sign-off parasitics, read flat.
   driven by an ideal ramp, so hold on the lanes into the first partition of
   each row reads up to about 12 ps better than flat timing at SS. The top's
   layout keeps 25 ps more hold margin at the partitions' clock pins for it, and
-  the flat timing script holds every mode at SS and FF. @LANE_FIGURES@
+  the flat timing script holds every mode at SS and FF.
+  On run r3 the lanes keep at least 33.8 ps of hold in flat timing at FF, and
+  the view's optimism is 10.9 ps at SS and 7.6 ps at FF at most
+  (``runs/t05_scan_enable_views.rst``).
 
 
 Estimates and open items
