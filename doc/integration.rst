@@ -446,9 +446,9 @@ The SRAMs have typical views only, so the following figures are estimates:
   256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 596.6 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run t04:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r3:
 
-- drc fails rule M4.W.3 with 9,307 markers, each on the M4 enclosure of a grid
+- drc fails rule M4.W.3 with 7,590 markers, each on the M4 enclosure of a grid
   via that lands on an SRAM power pin inside a partition copy. The check draws
   a black box's pins only at the level that places it, and the partition's own
   run, which draws them, passes. The block is therefore not signed off.

@@ -2,6 +2,70 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 times the top's capture cycle at sign-off and gives the chip timing
+models that agree with flat timing. Its commit is the one that adds this
+section, and run r3 rebuilt it from a clean checkout of a0e0766.
+
+Changes
+-------
+
+- RTL, after the freeze, for design review T1: chain 35 on ``reg_clk`` takes a
+  scan enable of its own, the new input ``scan_reg_en``, timed against
+  ``reg_clk`` with 40% of its period. ``scan_en`` now reaches only ``clk``
+  registers. With one enable, its path into chain 35 was a crossing that the
+  1.0 ns limit on ``set_max_delay`` cannot bound, so ``scan_shift`` held
+  ``scan_en`` at 1 and the capture cycle went untimed. The test clock mux that
+  would also remove the crossing was not chosen (design specification, section
+  Test).
+- The top's ``scan_shift`` mode leaves both enables free. Shift, capture and
+  the enables' transitions are timed at sign-off in every corner, and the
+  resets have a crossing entry of their own in that mode.
+- The scan simulation of both final netlists gains a capture test: load, one
+  capture edge with both enables low, unload, and a comparison with the next
+  state of every flop, reported for the ``clk`` and ``reg_clk`` domains and
+  each partition copy.
+- Design review T2: the partition's views are written from its sign-off
+  parasitics with sign-off's derates set, and the top's model from both levels'
+  netlists and sign-off parasitics read flat. ``make timing-model-check`` holds
+  both models to flat timing at SS and FF within 5 ps, by arc class.
+- ``make signoff`` runs the partition's sign-off before its views, since the
+  views read its parasitics.
+
+The top's layout keeps the hold margins of release 1.0.
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild, and also under
+  ``signoff run --release``.
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 7,590 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item of release 1.0. Every other check passes,
+  ``scan_shift`` with both scan enables free included. Its release run was not
+  repeated (``runs/r3_release.rst``).
+- Both levels' timing models agree with flat timing within 5 ps in every arc
+  class at SS and FF. The worst optimistic arc is 0.01 ps and the worst
+  pessimistic 2.52 ps.
+- The top's own sign-off still reads the partitions through their views, which
+  read hold on the lanes into the first partition of each row up to 10.9 ps
+  better than flat timing at SS and 7.6 ps at FF. The lanes keep at least
+  33.8 ps of hold in flat timing, and the layout keeps 25 ps of extra hold
+  margin at the partitions' clock pins, which these figures allow to be set
+  lower in a later layout.
+- Partition utilization stays at 42.0% against 47%.
+
+Commits
+-------
+
+- Release 1.0: 01cce77
+- Release 1.0.1: 64b975d
+- Release 1.1: the commit that adds this section (layout, views and sign-off
+  of run r3 from a0e0766, whose later commits change documents and records
+  only)
+
 Release 1.0.1
 =============
 

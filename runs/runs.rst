@@ -131,3 +131,24 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 9,307 M4.W.3 markers on SRAM pins
      - 4,803 (top)
      - :doc:`r2_release`
+   * - t05
+     - top
+     - trials e1 and e2 to GDS: scan_reg_en, views from sign-off parasitics; sign-off timing checks and
+       crossings pass with both scan enables free; both timing models within 5 ps of flat timing
+     - +34.3 (sign-off, e1)
+     - 0
+     - +1.1 (sign-off, e1)
+     - n/a
+     - not run
+     - n/a
+     - :doc:`t05_scan_enable_views`
+   * - r3
+     - both
+     - clean rebuild of a0e0766 with --record (release 1.1): partition SIGNOFF PASS (also --release); top SIGNOFF OPEN (drc, tool row)
+     - +32.2 (sign-off)
+     - 0
+     - +8.5 (sign-off); flat +11.1
+     - n/a
+     - 7,590 M4.W.3 markers on SRAM pins
+     - n/a
+     - :doc:`r3_release`

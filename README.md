@@ -8,41 +8,40 @@ eight hardened partitions of four banks (`pbuf_partition`) around a spine of top
 
 ![The top after routing](doc/images/moab_pbuf_routed.png)
 
-The picture is the routed top of run t04, with the eight partition copies drawn as their abstracts, made by
-`make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition of the same run is in
+The picture is the routed top of run r3, with the eight partition copies drawn as their abstracts, made by
+`make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition, whose layout runs t04 and r3 share, is in
 `doc/images/pbuf_partition_routed.png`, the bump map in `doc/bump_map.csv` and `doc/images/bump_map.png`,
-and the IR maps in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps`).
+and the IR maps of run r3 in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps`).
 
 ## Targets and results
 
-Every figure comes from run t04 (`runs/t04_closure.rst`) and was given again by the clean rebuilds of
-release 1.0 (`make signoff` on a fresh checkout of commit a2ed8d4, `runs/r1_release.rst`) and of release
-1.0.1 (commit 7c5c9d9, `runs/r2_release.rst`). The rows of `runs/signoff.csv` come from run r2's whole
-sign-off of both levels with `--record`. The SRAM views are typical only, so every figure on a path through an SRAM, and the
-SRAM power, is an estimate.
+Release 1.1 comes from run r3, the clean rebuild of commit a0e0766 (`runs/r3_release.rst`), with the
+development record in `runs/t05_scan_enable_views.rst`. The SRAM views are typical only, so every figure
+on a path through an SRAM, and the SRAM power, is an estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock at SS, partition | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +87.7 ps, hold +15.3 ps (sign-off, every mode and corner) | t04 | yes |
-| Core clock at SS, top | 1.0 GHz, as above | setup +36.7 ps, hold +8.4 ps (sign-off, every mode and corner) | t04 | yes |
-| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +10.0 ps (every mode at SS and FF) | t04 | yes |
-| Modes | functional, scan shift at 100 MHz, MBIST | all three timed at sign-off; `scan_en` free in the partition's `scan_shift`, held at 1 in the top's; 36 chains shift in simulation of both final netlists | t04 | partly |
-| Input delays | write and read requests 550 ps, pass-through 450 ps, register port 4 ns | in the constraints of every mode, met with the slacks above | t04 | yes |
-| Output delays | cell address 500 ps, read data 400 ps, pass-through 450 ps, register port 4 ns | as above | t04 | yes |
+| Core clock at SS, partition | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +87.7 ps, hold +15.3 ps (sign-off, every mode and corner) | r3 | yes |
+| Core clock at SS, top | 1.0 GHz, as above | setup +32.2 ps, hold +8.5 ps (sign-off, every mode and corner) | r3 | yes |
+| Flat timing across the hierarchy | no negative slack | setup +21.1 ps, hold +11.1 ps (every mode at SS and FF) | r3 | yes |
+| Modes | functional, scan shift at 100 MHz, MBIST | all three timed at sign-off at both levels, both scan enables free in `scan_shift`; 36 chains shift and capture in simulation of both final netlists | r3 | yes |
+| Input delays | write and read requests 550 ps, pass-through 450 ps, register port 4 ns | in the constraints of every mode, met with the slacks above | r3 | yes |
+| Output delays | cell address 500 ps, read data 400 ps, pass-through 450 ps, register port 4 ns | as above | r3 | yes |
 | Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench | yes |
 | Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench | yes |
-| Port registers from the clock arrival target | within 30 ps | 27.3 ps (u_part_1, SS); top's own 19.3 ps | t04 | yes |
-| Partition utilization | 47% | 42.0% (150 x 150 um is the nearest outline on the bump grid) | t04 | no |
-| Plain channels | at most 10 um | widest 0.096 um | t04 | yes |
-| SLVT share | at most 35% of cells at each level | partition 3.2%, top 0.0% | t04 | yes |
-| Static IR drop at 1.25 times peak, every placement | at most 3% per rail | VDD 2.44% (u_part_4), VSS 2.39% (u_part_5) | t04 | yes |
-| Static IR drop at the workload, partition share | 0.6% | VDD 0.40%, VSS 0.51% | t04 | yes |
-| Static IR drop at the workload, top share | 1.8% | VDD 1.55%, VSS 1.40% | t04 | yes |
-| Cells as placed, all levels | about 190,000 (estimate) | 80,892 logic cells (`all_levels_cells`: the top's 18,484 and eight partitions of 7,801); 151,748 placed with buffers, taps and the tree (36,668 + 8 x 14,385) | t04 | estimate off |
-| Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,806 at synthesis | t04 | yes |
-| Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,490 at synthesis | t04 | yes |
-| Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | t04 | yes |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (drc, a tool row) | t04 | no |
+| Port registers from the clock arrival target | within 30 ps | 25.0 ps (u_part_5, SS); top's own 16.9 ps | r3 | yes |
+| Timing models against flat timing | within 5 ps | every class of both models at SS and FF; worst pessimistic +2.52 ps, worst optimistic -0.01 ps | r3 | yes |
+| Partition utilization | 47% | 42.0% (150 x 150 um is the nearest outline on the bump grid) | r3 | no |
+| Plain channels | at most 10 um | widest 0.096 um | r3 | yes |
+| SLVT share | at most 35% of cells at each level | partition 3.2%, top 0.0% | r3 | yes |
+| Static IR drop at 1.25 times peak, every placement | at most 3% per rail | VDD 2.44% (u_part_4), VSS 2.39% (u_part_5) | r3 | yes |
+| Static IR drop at the workload, partition share | 0.6% | VDD 0.40%, VSS 0.51% | r3 | yes |
+| Static IR drop at the workload, top share | 1.8% | VDD 1.55%, VSS 1.40% | r3 | yes |
+| Cells as placed, all levels | about 190,000 (estimate) | 153,176 placed with buffers, taps and the tree (38,096 + 8 x 14,385); 80,892 logic cells in run t04 | r3 | estimate off |
+| Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,806 at synthesis | r3 | yes |
+| Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,530 at synthesis | r3 | yes |
+| Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r3 | yes |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row) | r3 | no |
 
 The IR drop for each rail of each of the eight placements is in the integration notes, section Power.
 
@@ -54,16 +53,20 @@ whole sign-off (SIGNOFF PASS). The top's whole sign-off passes every check but d
 
 Open, each with its row in `signoff/pending`:
 
-- Top drc (rule M4.W.3, 9,307 markers). Every marker sits on the M4 enclosure of a grid via that lands on
+- Top drc (rule M4.W.3, 7,590 markers in run r3). Every marker sits on the M4 enclosure of a grid via that lands on
   an SRAM power pin inside a partition copy. The sign-off command draws a black box's pins only for macros
   that the top itself places, so the row's reason starts with 'tool:', and `make nested-pin-markers` places
   every marker on such a pin and stands in. The partition's own drc, which draws those pins, passes. Because
   of this row the top gives SIGNOFF OPEN, and the block is not signed off.
 - Partition utilization, 42.0% against 47%. The logic is about a third of the estimate, and no logic is
   added to reach a size.
-- The top's `scan_shift` mode still holds `scan_en` at 1. The enable also switches the `reg_clk` chain, and
-  with its 4.0 ns input budget that crossing cannot be bounded within the limits' 1.0 ns cap on
-  `set_max_delay` (`runs/t04_closure.rst`). The partition's mode times it free.
+
+Release 1.1 closed two items of release 1.0 (design review T1 and T2). The top's `scan_shift` mode times
+both scan enables free: chain 35 on `reg_clk` has its own enable, `scan_reg_en`, an RTL change after the
+freeze, so that neither enable crosses between the clocks. And both levels' Liberty models agree with flat
+timing within 5 ps in every arc class. The top's own sign-off still reads the partitions through their
+views, which are up to 10.9 ps optimistic on the lanes' hold at SS, and the top's layout keeps 25 ps of
+extra hold margin there (`runs/t05_scan_enable_views.rst`).
 
 Release 1.0 (`doc/release_notes.rst`) comes from the database of run t04. On the clean rebuild, the
 partition's `signoff run --release` gives SIGNOFF PASS and the top's SIGNOFF FAIL, on drc alone, the open
@@ -72,7 +75,7 @@ top's record rows, which release 1.0 had kept from run t04's constraints: `make 
 checkout gives the partition SIGNOFF PASS and the top SIGNOFF OPEN on the drc row alone, and then runs the
 project's scripts (`runs/r2_release.rst`).
 
-**RTL freeze.** The RTL is frozen as of run t03. The floorplan uses a partition outline of 150 x 150 um and a
+**RTL freeze.** The RTL is frozen as of run t03, with one later change for design review T1 (`scan_reg_en`). The floorplan uses a partition outline of 150 x 150 um and a
 top die of 640.008 x 456.84 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
