@@ -68,6 +68,16 @@ timing within 5 ps in every arc class. The top's own sign-off still reads the pa
 views, which are up to 10.9 ps optimistic on the lanes' hold at SS, and the top's layout keeps 25 ps of
 extra hold margin there (`runs/t05_scan_enable_views.rst`).
 
+Also open, without a pending row:
+
+- The top's `signoff run --release` was not run for release 1.1, because the top's whole sign-off of the
+  clean rebuild took the time (its drc alone 2.5 hours). The partition's release run gives SIGNOFF PASS.
+- The flat timing script picks its port reference register over every register, the partitions' included,
+  where sign-off picks one among the top's own, so port paths read 10.5 ps later at SS (2.6 ps at FF) in
+  flat timing than at sign-off. The flat figures above are therefore that much optimistic on input hold.
+- The top's own sign-off reads the lanes' hold through the partition's views up to 10.9 ps better than
+  flat timing (above); the layout's extra margin covers it, and no lane has less than 33.8 ps.
+
 Release 1.0 (`doc/release_notes.rst`) comes from the database of run t04. On the clean rebuild, the
 partition's `signoff run --release` gives SIGNOFF PASS and the top's SIGNOFF FAIL, on drc alone, the open
 'tool:' item above (`runs/r1_release.rst`). Release 1.0.1 has the same design and layout, and repairs the
