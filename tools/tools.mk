@@ -224,8 +224,9 @@ sim_verdict = if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "$(1) PASS" ]; t
 # SCAN SHIFT AND CAPTURE
 # Each level's stitched layout is written as a netlist, its chains are traced by scripts/scan_chains.py and
 # every chain is shifted in scan_shift mode from that table, then loaded, captured and unloaded against the
-# next state of its flops. The top's chains run through the partition's netlist. SCAN_NETLIST_LEVEL takes
-# another netlist in place of the layout's, and SCAN_TABLES_LEVEL another folder of chain tables.
+# next state of its flops. A flop whose next state is unknown is left unchecked and counted by cause in
+# capture.tsv. The top's chains run through the partition's netlist. SCAN_NETLIST_LEVEL takes another netlist
+# in place of the layout's, and SCAN_TABLES_LEVEL another folder of chain tables.
 SCAN_STAGE ?= 3_place
 SCAN_BUILD ?= $(BUILD)/verif/scan
 SCAN_DB_pbuf_partition ?= $(call layout_results,pbuf_partition)/$(SCAN_STAGE).odb
@@ -247,7 +248,8 @@ scan-sim-%: $(CELL_MODELS) FORCE
 	$(PYTHON) scripts/scan_chains.py $(call scan_netlist,$*) --top $* $(SCAN_BLOCKS_$*) \
 	    --json $(SCAN_BUILD)/$*/chains.json --svh $(SCAN_BUILD)/$*/chains.svh \
 	    --flops-svh $(SCAN_BUILD)/$*/chain_flops.svh
-	@status=0; $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	@rm -f $(SCAN_BUILD)/$*/capture.tsv; status=0; $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) \
+	    --seed $(SIM_SEED) +capture_tsv=$(SCAN_BUILD)/$*/capture.tsv \
 	    +incdir+$(call scan_tables,$*) +incdir+tests/scan_shift $(CELL_MODELS) $(MACRO_MODELS) rtl/pbuf_pkg.sv $(SCAN_FILES_$*) \
 	    $(call scan_netlist,$*) tests/scan_shift/$*_scan_tb.sv --top $*_scan_tb \
 	    > $(SCAN_BUILD)/$*/sim.log 2>&1 || status=$$?; \
