@@ -9,6 +9,9 @@ import sys
 PASS_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^INV")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
+SRAM = re.compile(r"^fakeram\w*$")
+OUTPUTS = ("Y", "CON", "SN", "H", "L")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
 
@@ -142,6 +145,9 @@ class Graph:
         self.loads = {}
         self.outputs = {}
         self.scan_flops = {}
+        self.drivers = {}
+        self.state_bits = {}
+        self.cones = {}
         parent = {}
 
         def find(net):
@@ -155,6 +161,7 @@ class Graph:
 
         for cell, name, pins in module.instances:
             self.outputs[name] = pins
+            self.add_drivers(cell, name, pins)
             if cell in blocks:
                 for index, net in enumerate(reversed(pins.get("scan_in", []))):
                     self.add_load(net, ("block", name, (cell, index)))
@@ -169,6 +176,52 @@ class Graph:
 
     def add_load(self, net, load):
         self.loads.setdefault(self.find(net), []).append(load)
+
+    # SOURCES OF UNKNOWNS
+    # The chains load every scan flop, so a capture can only see an unknown from state that they do not load:
+    # the read data of an SRAM and the output of a flop that is on no chain.
+    def add_drivers(self, cell, name, pins):
+        if SRAM.match(cell):
+            for bit, net in enumerate(reversed(pins.get("rd_out", []))):
+                self.state_bits[self.find(net)] = (name, "rd_out", bit)
+        elif SEQUENTIAL.match(cell):
+            if not SCAN_FLOP.match(cell) and not cell.startswith("ICG"):
+                for pin in ("Q", "QN"):
+                    for net in pins.get(pin, []):
+                        self.state_bits[self.find(net)] = (name, pin, None)
+        elif cell.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")):
+            inputs = [bits[0] for pin, bits in pins.items() if pin not in OUTPUTS and bits]
+            for pin in OUTPUTS:
+                for net in pins.get(pin, []):
+                    self.drivers[self.find(net)] = inputs
+
+    # The state bits that reach a net through logic, as (instance, pin, bit). The search keeps its own stack,
+    # since a path through the logic can be deeper than Python's recursion allows.
+    def cone(self, net):
+        stack = [(self.find(net), False)]
+        while stack:
+            root, done = stack.pop()
+            if done:
+                self.cones[root] = frozenset().union(*(self.cones[self.find(source)]
+                                                        for source in self.drivers.get(root, [])))
+            elif root not in self.cones:
+                if root in self.state_bits:
+                    self.cones[root] = frozenset([self.state_bits[root]])
+                    continue
+                self.cones[root] = frozenset()
+                stack.append((root, True))
+                stack.extend((self.find(source), False) for source in self.drivers.get(root, [])
+                             if self.find(source) not in self.cones)
+        return self.cones[self.find(net)]
+
+    # A flop's sources as [instance path, pin, bits], with no bits for a single-bit output.
+    def sources(self, name):
+        grouped = {}
+        for instance, pin, bit in self.cone(self.outputs[name].get("D", ["constant"])[0]):
+            grouped.setdefault((instance, pin), [])
+            if bit is not None:
+                grouped[(instance, pin)].append(bit)
+        return [[[instance], pin, sorted(bits)] for (instance, pin), bits in sorted(grouped.items())]
 
     # Follows one net through buffers and inverters to the chain elements that it reaches.
     def ends(self, net, inverted, depth=0):
@@ -203,7 +256,7 @@ class Graph:
                 if name in flops:
                     raise NetlistError(f"chain {chain} loops back to {name}")
                 output = "QN" if "QN" in self.outputs[name] else "Q"
-                order.append([[name], inverted, output])
+                order.append([[name], inverted, output, self.sources(name)])
                 inverted ^= output == "QN"
                 length += 1
                 flops.append(name)
@@ -213,9 +266,11 @@ class Graph:
                 if index not in self.blocks[master]:
                     raise NetlistError(f"no chain {index} of {master} in its table")
                 inner = self.blocks[master][index]
-                if "flops" not in inner:
-                    raise NetlistError(f"the table of {master} lists no flops of its chain {index}")
-                order.extend([[name] + flop, inverted ^ parity, output] for flop, parity, output in inner["flops"])
+                if "flops" not in inner or any(len(entry) != 4 for entry in inner["flops"]):
+                    raise NetlistError(f"the table of {master} lists no flops with their sources for its chain {index}")
+                order.extend([[name] + flop, inverted ^ parity, output,
+                              [[[name] + path, pin, bits] for path, pin, bits in sources]]
+                             for flop, parity, output, sources in inner["flops"])
                 length += inner["length"]
                 inverted ^= inner["inverted"]
                 path.append(f"{name} chain {index}")
@@ -275,6 +330,10 @@ def main():
         print(f"chain {chain:2d}: {result['length']:5d} flops, {'inverting' if result['inverted'] else 'in phase'}"
               f"{through}")
     print(f"{len(graph.scan_flops)} scan flops of {arguments.top} on {len(chains)} chains")
+    fed = [entry for result in chains.values() for entry in result["order"] if entry[3]]
+    srams = {tuple(path) for entry in fed for path, pin, bits in entry[3] if pin == "rd_out"}
+    others = {tuple(path) for entry in fed for path, pin, bits in entry[3] if pin != "rd_out"}
+    print(f"{len(fed)} chain flops have {len(srams)} SRAMs or {len(others)} flops off the chains in their fan-in")
 
     arguments.json.parent.mkdir(parents=True, exist_ok=True)
     arguments.json.write_text(json.dumps(
@@ -295,23 +354,80 @@ def main():
 # Both values of a flop are given as the scan input bit that stands for them: chain_state[chain][position]
 # is the bit that was shifted in to reach the flop's present state, and chain_next the bit for its D pin.
 # chain_clock is its clock pin, which a clock gate may hold low. Position 0 is next to scan_in.
+# chain_source is the first source of its fan-in whose bits are unknown, or SOURCES where none is.
 def flops_svh(chains, width, scope):
     longest = max(result["length"] for result in chains.values())
     blocks = ", ".join('"' + ",".join(entry.split()[0] for entry in chains[chain]["path"]) + '"'
                        for chain in range(width))
+    # SRAMs are numbered first, so that a source's number is also its case in sram_access.
+    sources = sorted({(tuple(path), pin) for chain in range(width)
+                      for *_, found in chains[chain]["order"] for path, pin, bits in found},
+                     key=lambda source: (source[1] != "rd_out", source))
+    index = {source: number for number, source in enumerate(sources)}
+    names = ", ".join('"' + ".".join(part.lstrip("\\") for part in path) + '"' for path, pin in sources) or '""'
+    kinds = ", ".join(str(int(pin == "rd_out")) for path, pin in sources) or "0"
     lines = [f"localparam int CHAIN_LONGEST = {longest};",
              f"localparam string CHAIN_BLOCK [CHAINS] = '{{{blocks}}};",
+             f"localparam int SOURCES = {len(sources)};",
+             f"localparam string SOURCE_NAME [{max(len(sources), 1)}] = '{{{names}}};",
+             f"localparam bit SOURCE_SRAM [{max(len(sources), 1)}] = '{{{kinds}}};",
              "wire [CHAIN_LONGEST-1:0] chain_state [CHAINS];",
              "wire [CHAIN_LONGEST-1:0] chain_next [CHAINS];",
-             "wire [CHAIN_LONGEST-1:0] chain_clock [CHAINS];"]
+             "wire [CHAIN_LONGEST-1:0] chain_clock [CHAINS];",
+             "wire [15:0] chain_source [CHAINS][CHAIN_LONGEST];"]
     for chain in range(width):
-        for position, (path, parity, output) in enumerate(chains[chain]["order"]):
+        for position, (path, parity, output, found) in enumerate(chains[chain]["order"]):
             state = "~" if parity ^ (output == "QN") else ""
             following = "~" if parity else ""
+            numbered = sorted((index[(tuple(source_path), pin)], selects(scope, source_path, pin, bits))
+                              for source_path, pin, bits in found)
+            first = "".join(f"(^{{{bits}}} === 1'bx) ? 16'd{number} : " for number, bits in numbered)
             lines.append(f"assign chain_state[{chain}][{position}] = {state}{reference(scope, path, output)};")
             lines.append(f"assign chain_next[{chain}][{position}] = {following}{reference(scope, path, 'D')};")
             lines.append(f"assign chain_clock[{chain}][{position}] = {reference(scope, path, 'CLK')};")
-    return "\n".join(lines) + "\n"
+            lines.append(f"assign chain_source[{chain}][{position}] = {first}16'd{len(sources)};")
+    return "\n".join(lines + sram_svh(scope, [path for path, pin in sources if pin == "rd_out"])) + "\n"
+
+
+# SRAM ACCESS
+# The macros' pins and memory arrays by hierarchy: the access at an edge, a fill of every word, and a read
+# forced across one edge.
+def sram_svh(scope, srams):
+    def pin(path, name):
+        return reference(scope, list(path), name)
+
+    lines = ["", "// {ce_in, we_in, addr_in unknown, word at addr_in unknown}",
+             "function automatic logic [3:0] sram_access(int source);", "  case (source)"]
+    for number, path in enumerate(srams):
+        address = pin(path, 'addr_in')
+        lines.append(f"    {number}: return {{{pin(path, 'ce_in')}, {pin(path, 'we_in')}, $isunknown({address}), "
+                     f"$isunknown({pin(path, 'memory')}[{address}])}};")
+    lines += ["    default: return 'x;", "  endcase", "endfunction", "", "task automatic sram_fill();"]
+    for path in srams:
+        lines.append(f"  for (int word = 0; word < $size({pin(path, 'memory')}); word++) "
+                     f"{pin(path, 'memory')}[word] = {{$urandom(), $urandom()}};")
+    lines += ["endtask", "", "task sram_read_force();"]
+    for path in srams:
+        lines += [f"  force {pin(path, 'ce_in')} = 1'b1;", f"  force {pin(path, 'we_in')} = 1'b0;"]
+    lines += ["endtask", "", "task sram_read_release();"]
+    for path in srams:
+        lines += [f"  release {pin(path, 'ce_in')};", f"  release {pin(path, 'we_in')};"]
+    lines.append("endtask")
+    return lines
+
+
+# The bits of a source as part-selects, one for each run.
+def selects(scope, path, pin, bits):
+    if not bits:
+        return reference(scope, path, pin)
+    runs = []
+    for bit in bits:
+        if runs and bit == runs[-1][1] + 1:
+            runs[-1][1] = bit
+        else:
+            runs.append([bit, bit])
+    whole = reference(scope, path, pin)
+    return ", ".join(f"{whole}[{high}:{low}]" if high != low else f"{whole}[{low}]" for low, high in runs)
 
 
 # An escaped name ends at white space, so a space comes before the dot that follows it.
