@@ -1,8 +1,10 @@
 # INPUTS
 # TOP_RUN and PARTITION_RUN are the folders of each level's sign-off run, which hold layout/final.v and
 # parasitics/CORNER.spef. WORK takes this session's own files. SDC replaces the mode's constraints, for a
-# test design.
-foreach name {TOP_RUN PARTITION_RUN MODE CORNER WORK} {
+# test design. PARTITION_VIEW names a Liberty view of the partition, through which the copies are then read
+# as sign-off reads them, in place of PARTITION_RUN.
+set view [expr {[info exists ::env(PARTITION_VIEW)] ? $::env(PARTITION_VIEW) : ""}]
+foreach name [list TOP_RUN {*}[expr {$view eq "" ? "PARTITION_RUN" : ""}] MODE CORNER WORK] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "the setting $name is missing"
   }
@@ -11,11 +13,15 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set work $::env(WORK)
 set top_netlist $::env(TOP_RUN)/layout/final.v
-set partition_netlist $::env(PARTITION_RUN)/layout/final.v
 set top_spef $::env(TOP_RUN)/parasitics/$corner.spef
-set partition_spef $::env(PARTITION_RUN)/parasitics/$corner.spef
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/moab_pbuf/$mode.sdc"}]
-foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $sdc] {
+set partition_files [list $view]
+if {$view eq ""} {
+  set partition_netlist $::env(PARTITION_RUN)/layout/final.v
+  set partition_spef $::env(PARTITION_RUN)/parasitics/$corner.spef
+  set partition_files [list $partition_netlist $partition_spef]
+}
+foreach file [list $top_netlist $top_spef {*}$partition_files $sdc] {
   if {![file readable $file]} {
     error "cannot read $file"
   }
@@ -53,9 +59,14 @@ foreach vt {R L SL} {
 }
 read_liberty $kit/fakeram_256x64.lib
 read_liberty $kit/fakeram7_128x64.lib
+if {$view ne ""} {
+  read_liberty $view
+}
 
 # NETLISTS
-read_verilog $partition_netlist
+if {$view eq ""} {
+  read_verilog $partition_netlist
+}
 read_verilog $top_netlist
 link_design moab_pbuf
 
@@ -65,8 +76,12 @@ if {$copies ne {u_part_0 u_part_1 u_part_2 u_part_3 u_part_4 u_part_5 u_part_6 u
   error "the partition copies are [expr {[llength $copies] ? [join $copies {, }] : {missing}}], not u_part_0 to u_part_7"
 }
 foreach copy $copies {
-  if {![get_property [get_cells $copy] is_hierarchical]} {
+  set hierarchical [get_property [get_cells $copy] is_hierarchical]
+  if {$view eq "" && !$hierarchical} {
     error "$copy is a leaf cell, so the partition is not timed flat"
+  }
+  if {$view ne "" && $hierarchical} {
+    error "$copy is not read through the view $view"
   }
 }
 
@@ -93,8 +108,10 @@ if {[llength $missing]} {
 # PARASITICS
 # The top's file first, then the partition's once for each copy under its instance path.
 read_spef $top_spef
-foreach copy $copies {
-  read_spef -path $copy $partition_spef
+if {$view eq ""} {
+  foreach copy $copies {
+    read_spef -path $copy $partition_spef
+  }
 }
 
 # A file from another layout leaves many drivers bare. Drivers with no load and tie cells need no parasitics.
@@ -115,8 +132,61 @@ if {[llength $bare]} {
   error "[llength $bare] loaded drivers have no parasitics, such as [join [lrange $bare 0 2] {, }]"
 }
 
+# PORT REFERENCE
+# Sign-off reads the copies as macros, so the helper takes the mean arrival and the reference register of the
+# port budgets from the top's own registers alone. The helper is read once here with the copies' registers
+# taken out of its list, and the constraints are kept from reading it again, which would put them back.
+namespace eval ::flat {}
+set ::flat::copies $copies
+set ::flat::helper [file normalize /opt/signoff/sdc.tcl]
+source $::flat::helper
+
+proc ::flat::top_registers { pins } {
+  set inside "^([join $::flat::copies |])/"
+  dict filter $pins script {pin time} { expr {![regexp $inside [get_full_name $pin]]} }
+}
+
+# OpenSTA and OpenROAD take the helper's second branch, and the router its first. The helper's procs stay
+# in their own namespace, where they find each other.
+if {[llength [info commands ::clock_arrival::latencies]]} {
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies { {skip {}} } {
+    dict map {clock pins} [all_latencies $skip] { ::flat::top_registers $pins }
+  }
+} elseif {[llength [info commands ::clock_arrival::sinks]]} {
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks { clock } {
+    dict map {corner pins} [all_sinks $clock] { ::flat::top_registers $pins }
+  }
+} else {
+  error "$::flat::helper lists the registers in neither of the procs known here"
+}
+
+rename ::at_mean_arrival ::flat::helper_at_mean_arrival
+proc ::at_mean_arrival { clock } {
+  set words [::flat::helper_at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "no register of the top is clocked by $clock, so its port budgets have no reference"
+  }
+  set ::flat::references($clock) [lindex $words $at+1]
+  puts "port reference $clock [get_full_name [lindex $words $at+1]]"
+  return $words
+}
+
 # CONSTRAINTS
 # The layout is final, so port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-source $sdc
+rename ::source ::flat::source
+proc ::source { args } {
+  if {[file normalize [lindex $args end]] ne $::flat::helper} {
+    uplevel 1 [list ::flat::source {*}$args]
+  }
+}
+try {
+  source $sdc
+} finally {
+  rename ::source {}
+  rename ::flat::source ::source
+}
 set_propagated_clock [all_clocks]
