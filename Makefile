@@ -39,8 +39,9 @@ FLAT_RUNS = $(foreach mode,func scan_shift mbist,$(foreach corner,SS FF,$(mode)_
 # The ir check runs at the typical corner, whose library gives the supply.
 IR_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
-.PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers scripts-summary
-signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers
+.PHONY: signoff-scripts flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers \
+    view-timing-check scripts-summary
+signoff-scripts: flat-timing clock-arrival slvt-share partition-floorplan ir-drop nested-pin-markers view-timing-check
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/flat_timing/$(run)/flat_timing.tsv)
 clock-arrival: $(foreach run,$(FLAT_RUNS),$(BUILD)/scripts/clock_arrival/$(run)/clock_arrival.tsv)
 slvt-share: $(BUILD)/scripts/slvt_share.tsv
@@ -72,8 +73,23 @@ $(BUILD)/scripts/nested_pin_markers.tsv: FORCE
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
 	    --figures $@
 
+# The slack at every input pin of the partition copies, through the views that the top's sign-off read and
+# flat, in every mode at SS and FF. Each session is one run of the timer, and the script then pairs them.
+VIEW_CHECK = $(BUILD)/scripts/view_timing_check
+view-timing-check: $(VIEW_CHECK)/view_timing_check.tsv
+$(VIEW_CHECK)/view_timing_check.tsv: FORCE
+	@mkdir -p $(@D) && rm -f $@ $(@D)/summary.txt
+	@for run in $(FLAT_RUNS); do for session in view flat; do \
+	    work=$(@D)/$$run/$$session; rm -rf $$work && mkdir -p $$work; \
+	    SESSION=$$session TOP_RUN=$(SIGNOFF_TOP) PARTITION_RUN=$(SIGNOFF_PARTITION) MODE=$${run%_*} CORNER=$${run##*_} \
+	        WORK=$$work $(FLAT_TIMER) -no_init -threads $(TOOL_THREADS) -exit scripts/view_timing_check.tcl \
+	        > $$work/session.log 2>&1 || grep -h '^cannot run' $$work/session.log || tail -n 5 $$work/session.log; \
+	done; done
+	$(PYTHON) scripts/view_timing_check.py $(@D) $(FLAT_RUNS:%=--run %) --table $@ --summary $(@D)/summary.txt
+
 scripts-summary:
-	$(PYTHON) scripts/summary.py $(BUILD)/scripts --output $(BUILD)/scripts/summary.txt
+	$(PYTHON) scripts/summary.py $(BUILD)/scripts --pending signoff/pending \
+	    $(if $(SCRIPTS_FAILED),--failed $(SCRIPTS_FAILED)) --output $(BUILD)/scripts/summary.txt
 
 # BUMP MAP
 # The top's bump checkerboard: the feed points for the flow and the sign-off configuration, the table of bump
@@ -104,6 +120,13 @@ ir-sources-pbuf_partition:
 # Every level from the committed files to GDS, the sign-off command on each, then the project's own scripts.
 # The partition comes first, since the top takes its GDS, its sign-off run and the views written from that
 # run's parasitics. SIGNOFF_FLAGS passes options such as --record or -j to both sign-off runs.
+#
+# The scripts run from an empty folder, one figures file at a time, so that a script that did not run leaves no
+# figures and one that exited nonzero is known by its file. A script exits nonzero on a miss too, so the
+# summary's verdict stands in for their status: it fails on a miss without its pending row, on missing figures
+# and on a nonzero exit whose figures hold no miss. Scan and the four-state check fail on their own status.
+SCRIPT_FIGURES = $(foreach run,$(FLAT_RUNS),flat_timing/$(run)/flat_timing.tsv clock_arrival/$(run)/clock_arrival.tsv) \
+    slvt_share.tsv partition_floorplan.tsv ir_drop.tsv nested_pin_markers.tsv view_timing_check/view_timing_check.tsv
 signoff:
 	$(MAKE) synth-pbuf_partition equivalence-pbuf_partition
 	$(MAKE) layout-pbuf_partition LAYOUT_TARGET=finish
@@ -112,7 +135,10 @@ signoff:
 	$(MAKE) synth-moab_pbuf equivalence-moab_pbuf
 	$(MAKE) layout-moab_pbuf LAYOUT_TARGET=finish
 	$(SIGNOFF) run signoff/moab_pbuf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/moab_pbuf
-	$(MAKE) -k signoff-scripts scan-sim xcheck SCAN_STAGE=6_final; status=$$?; $(MAKE) scripts-summary; exit $$status
+	rm -rf $(BUILD)/scripts
+	failed=; for figures in $(SCRIPT_FIGURES); do $(MAKE) $(BUILD)/scripts/$$figures || failed="$$failed $$figures"; done; \
+	    checks=0; $(MAKE) -k scan-sim xcheck SCAN_STAGE=6_final || checks=1; \
+	    $(MAKE) scripts-summary SCRIPTS_FAILED="$$failed" && [ $$checks -eq 0 ]
 
 # LAYOUT PICTURES
 # The routed layout of each level, drawn from its final DEF into doc/images.

@@ -45,7 +45,8 @@ grep -q '^cannot run: no figures for Flat setup slack, Flat hold slack$' "$scrat
 [ "$status" -eq 2 ]
 
 # FAILED FIGURE
-# A utilization that the outline check passes, but that misses its own target
+# A utilization that the outline check passes, but that misses its own target. No pending list is given, so
+# both misses are unlisted.
 printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t42.0\t47%%, nearest of 150x150 42.0%%\tpass\nplain_channel_um\t0.024\tat most 10 um\tpass\n' \
   > "$figures/partition_floorplan.tsv"
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_5\t14.0\t4.5\t23.1\t3.304\t3\tfail\n' \
@@ -55,6 +56,20 @@ status=0
 python3 "$repo/scripts/summary.py" "$figures" --modes func > "$scratch/failed.log" 2>&1 || status=$?
 cat "$scratch/failed.log"
 grep -q '^IR drop at 1.25 times peak, each placement and rail  *at most 3%  *3.30% (VDD u_part_5)  *FAIL$' "$scratch/failed.log"
-grep -q '^Partition utilization  *47%  *42.0% (nearest outline)  *FAIL$' "$scratch/failed.log"
+grep -q '^Partition outline on the bump grid  *nearest 47%  *nearest  *pass$' "$scratch/failed.log"
+grep -q '^Partition utilization  *47%  *42.0%  *FAIL$' "$scratch/failed.log"
+grep -q '^FAIL  Partition utilization: no pending row partition_utilization$' "$scratch/failed.log"
+[ "$(tail -n 1 "$scratch/failed.log")" = "scripts FAIL" ]
+[ "$status" -eq 1 ]
+
+# OUTLINE
+# The check's own verdict on the outline is a figure of its own.
+printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t46.8\t47%%, nearest of 150x150 63.5%%, 200x150 46.8%%\tfail\nplain_channel_um\t0.024\tat most 10 um\tpass\n' \
+  > "$figures/partition_floorplan.tsv"
+status=0
+python3 "$repo/scripts/summary.py" "$figures" --modes func > "$scratch/outline.log" 2>&1 || status=$?
+cat "$scratch/outline.log"
+grep -q '^Partition outline on the bump grid  *nearest 47%  *not the nearest of 150x150 63.5%, 200x150 46.8%  *FAIL$' "$scratch/outline.log"
+grep -q '^Partition utilization  *47%  *46.8%  *pass$' "$scratch/outline.log"
 [ "$status" -eq 1 ]
 echo "summary_missing_session: the summary failed as it must"
