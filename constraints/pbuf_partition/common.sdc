@@ -19,11 +19,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Abutting copies join pt_out straight to the next copy's pt_in, with no wire between, so pt_out is loaded
-# by that pin as the partition's own view gives it, which counts the route to the lane register (22.3 fF at
-# most so far). The view also limits the slew at pt_in, to 240 ps where that route is longest, and the limit
-# moves with the route from build to build, so the drivers are held to 200 ps.
-set_load 25 [get_ports {pt_out[*]}]
+# Inside a row, pt_out joins the next copy's pt_in across the shared edge, under 1 fF in that copy's views
+# (0.96 fF at FF in run t06, the input buffer at its pin) and a 0.15 fF stub. The last copy of each row
+# drives the block's pt_out port instead, through up to 3.7 fF of the top's wire (run r3, SS extraction)
+# and the 5 fF that the block's constraints put on its outputs, which sets the load. The views limit the
+# slew at pt_in to the input buffer's 320 ps, and the drivers are held to 200 ps.
+set_load 9 [get_ports {pt_out[*]}]
 set_max_transition 200 [get_ports {pt_out[*]}]
 
 # PORT BUDGETS
