@@ -9,9 +9,7 @@ source $::env(DESIGN_DIR)/../../constraints/moab_pbuf/flow.sdc
 set_max_delay 10000 -from [get_ports scan_en]
 
 # PARTITION CAPTURES
-# Hold into a partition is read from its timing view, whose check arcs carry none of the derates that flat
-# timing applies inside the partition, and its clk pin lands later after routing than global route shows.
-# The lanes into the first partition of each row read 21 to 32 ps worse in flat timing than at global
-# route (run t04), against the 10 ps that the flow keeps in hand everywhere, so captures at the partitions'
-# clk pins take 25 ps more hold uncertainty here.
-set_clock_uncertainty -hold 33 [get_pins u_part_*/clk]
+# Hold into a partition is read from its timing view. With the partition's input buffers at their pins, the
+# views read hold and setup at every input of the eight copies within 0.7 ps of flat timing (run t06, make
+# view-timing-check), so captures at the partitions' clk pins take 1 ps more hold uncertainty here.
+set_clock_uncertainty -hold 9 [get_pins u_part_*/clk]
