@@ -28,6 +28,9 @@ printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t46.8\t47%%, nearest of
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_5\t9.0\t3.0\t15.0\t2.143\t3\tpass\n' \
   > "$figures/ir_drop.tsv"
 printf 'rule\tmarkers\toff_pins\tverdict\nM4.W.3\t9447\t0\tpass\n' > "$figures/nested_pin_markers.tsv"
+mkdir -p "$figures/view_timing_check"
+printf 'mode\tcorner\tclass\tcopy\tcheck\tpins\tview_ps\tflat_ps\tdifference_ps\tpin\tlimit_ps\tverdict\nfunc\tFF\tlanes\tu_part_0\thold\t512\t23.9\t23.2\t+0.7\tu_part_0/pt_in[13]\t5\tpass\nfunc\tFF\tlanes\tu_part_0\tsetup\t512\t738.3\t738.2\t+0.1\tu_part_0/pt_in[424]\t5\tpass\n' \
+  > "$figures/view_timing_check/view_timing_check.tsv"
 
 status=0
 python3 "$repo/scripts/summary.py" "$figures" --modes func > "$scratch/complete.log" 2>&1 || status=$?

@@ -28,6 +28,9 @@ printf 'item\tmeasured\ttarget\tverdict\nutilization_pct\t42.0\t47%%, nearest of
 printf 'rail\tcopy\ttop_mv\tpartition_mv\tat_peak_mv\tat_peak_pct\tlimit_pct\tverdict\nVDD\tu_part_4\t10.818\t2.824\t17.052\t2.436\t3\tpass\n' \
   > "$figures/ir_drop.tsv"
 printf 'rule\tmarkers\toff_pins\tverdict\nM4.W.3\t7590\t0\tpass\n' > "$figures/nested_pin_markers.tsv"
+mkdir -p "$figures/view_timing_check"
+printf 'mode\tcorner\tclass\tcopy\tcheck\tpins\tview_ps\tflat_ps\tdifference_ps\tpin\tlimit_ps\tverdict\nfunc\tFF\tlanes\tu_part_0\thold\t512\t23.9\t23.2\t+0.7\tu_part_0/pt_in[13]\t5\tpass\nfunc\tFF\tlanes\tu_part_0\tsetup\t512\t738.3\t738.2\t+0.1\tu_part_0/pt_in[424]\t5\tpass\n' \
+  > "$figures/view_timing_check/view_timing_check.tsv"
 printf 'moab_pbuf:drc:rule/M4.W.3  tool: the markers sit on SRAM pins\npartition_utilization  no logic is added to reach a size\n' \
   > "$scratch/pending"
 
