@@ -66,11 +66,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The partition's mean register clock arrival at the slow corner, in ps, as its view session logged it
 export PARTITION_CLOCK_INSERTION ?= $(shell sed -n 's/.*SS: mean register clock arrival \([0-9.]*\) ps.*/\1/p' \
     $(PARTITION_VIEWS)/views_SS.log 2>/dev/null)
-# Hold is repaired with 8 ps in hand, the drift from global route to sign-off: 99% of the top's endpoints
-# within 40 ps of hold lost at most 7.9 ps on the way (run r3, 7.4 ps in run r2), and the worst hold slack
-# fell 6.6 ps (r3) and 6.1 ps (r2). The captures inside the partitions take a margin of their own in the
-# layout constraints.
-export HOLD_SLACK_MARGIN      = 8
+# Hold is repaired with 11 ps in hand, the drift of hold slack from global route to sign-off. The worst hold
+# slack fell 6.6 ps in run r3, 6.1 ps in r2 and 10.2 ps in trial e2 of t05, and 99% of the top's endpoints
+# within 40 ps of hold lost at most 7.9, 7.4 and 10.5 ps (run t06). The captures inside the partitions take
+# a margin of their own in the layout constraints.
+export HOLD_SLACK_MARGIN      = 11
 
 # ROUTING
 # Signals route on M2 to M7, over the partitions on M7 alone; the supply grid goes up to M9.
