@@ -6,7 +6,8 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it, and each fault was kept only with a case that
 shows it (R1 to R12). A second reading of the plan found three more cases
 (S1 to S3), and a reading of release 1.0 as a chip integrator reads it found
-two (T1, T2). Each fix below is now part of the design specification or the
+two (T1, T2). The plan of release 1.2, which recovers the top's hold, area and
+power, was read in the same way and gave five (U1 to U5). Each fix below is now part of the design specification or the
 interface specification. The last column names the testbench run, layout
 check or script that covers the case.
 
@@ -188,3 +189,55 @@ check or script that covers the case.
        sign-off's derates set, which the model carries into its setup and
        hold arcs. The top derates the delay arcs as any cell's.
      - timing model check of both models against flat timing, 5 ps
+   * - U1
+     - Moving the partition's input wire inside the partition moves its power
+       from the driver's count (the previous copy's 25 fF ``pt_out`` load, or
+       the top's pin load) into the partition's own. A before-and-after
+       comparison of the block's power would then measure a change of
+       counting, not a recovery.
+     - moderate
+     - The power is given split into the top's own cells and the partition's,
+       and release 1.1's partition is restated with ``pt_out`` loaded by its
+       own ``pt_in`` pin (20 fF), so that each lane wire counts once on both
+       sides.
+     - partition power of run r3 with the restated load (run t06), release
+       record of run r4
+   * - U2
+     - Moving the lane registers to the partition's pins leaves nothing between
+       pin and register. The partition's hold repair would then buffer all 512
+       lanes in each of eight copies, more cells than the top's hold buffers it
+       saves.
+     - serious
+     - The partition's input buffers are placed and fixed at their pins. No
+       cell is added, and the lane registers stay where placement puts them.
+     - partition hold buffers (2,336 against 2,497 in run r3), view timing
+       check
+   * - U3
+     - A development record, the clean rebuild and a release run would each be a
+       whole sign-off of the top, which took 2.5 hours beside other runs in
+       release 1.1.
+     - moderate
+     - Development layouts are judged with ``--only`` runs of the groups that
+       they change. The clean rebuild is the one whole sign-off of the release
+       layout, run alone, and the release runs follow it.
+     - runs t06 and r4
+   * - U4
+     - A change of the partition's insertion delay moves the arrival target L,
+       which the integration notes and the standalone constraints hand to the
+       chip. Made late in the release, it would leave the hand-off views behind.
+     - moderate
+     - Any change of the partition's tree goes into the same rebuild as its
+       input buffers, and the new L at each corner is given as an interface
+       change, from the clean rebuild, with the standalone constraints written
+       from it.
+     - clock arrival script and ``make handoff`` on run r4
+   * - U5
+     - The views' error was measured on the lanes of ``u_part_0`` and
+       ``u_part_4`` alone. The six copies fed by a neighbour, and the other
+       input classes, were not measured, so a margin set from those figures
+       could miss them.
+     - moderate
+     - ``make view-timing-check`` compares every input pin of all eight copies
+       by class, in every mode at SS and FF, and the margin at the partitions'
+       pins is set from its worst copy.
+     - view timing check, with its failing case (one hold arc moved by 6 ps)

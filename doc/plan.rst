@@ -404,6 +404,14 @@ Partition pins:
 - All other pins on the spine-side (north) edge on M5, clear of the M5 straps,
   about 610 pins on about 2,850 free tracks.
 - Partitions route on M1 to M6.
+- Each input's buffer stands at its pin and is fixed there (``mbist_en``, which
+  has no buffer, its first register). A timing view gives the wire behind an
+  input only as a pin capacitance, which the top drives with an ideal ramp, so
+  a long wire there makes the view optimistic on hold. With the buffer at the
+  pin that wire lies inside the buffer's modelled arc, and no cell is added.
+  Lane registers at the pins were not chosen: with nothing between pin and
+  register, the partition's hold repair would buffer all 512 lanes in each of
+  the eight copies.
 
 Top outline
 -----------
