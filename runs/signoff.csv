@@ -22,15 +22,15 @@ pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395
 pbuf_partition,bench_window_start_ns,2395
 pbuf_partition,bench_write_read_pct,100
-pbuf_partition,cell_area_um2,2001.79
+pbuf_partition,cell_area_um2,1999.01
 pbuf_partition,core_area_um2,21828.3
 pbuf_partition,die_area_um2,22500
 pbuf_partition,excepted_endpoints,0
 pbuf_partition,exceptions,5
-pbuf_partition,hold_slack_ns,0.01527
+pbuf_partition,hold_slack_ns,0.019137
 pbuf_partition,period_ns,1
-pbuf_partition,power_mw,70.9462
-pbuf_partition,setup_slack_ns,0.087722
-pbuf_partition,synth_cells,7806
+pbuf_partition,power_mw,70.3557
+pbuf_partition,setup_slack_ns,0.106419
+pbuf_partition,synth_cells,7935
 pbuf_partition,timed_endpoints,25961
-pbuf_partition,wire_length_um,319991
+pbuf_partition,wire_length_um,327943
