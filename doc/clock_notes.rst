@@ -12,9 +12,19 @@ tree and arrival target). Each partition's ``clk`` pin is reached at L less the
 partition's insertion delay I_p, so that the partition's flops arrive at L as
 well. The port budgets count from the mean arrival that the constraints find
 when the block is timed with its partitions as views, which sees only the top's
-own registers (535.5 ps at SS, 406.2 ps at TT and 333.1 ps at FF in run t04's
-sign-off). That reference lies within 11 ps of L, and both figures are given in
-the integration notes.
+own registers (506.2 ps at SS, 382.8 ps at TT and 313.6 ps at FF in run r4's
+sign-off, release 1.2; 535.5, 406.2 and 333.1 ps in run t04's). That reference
+lies within 1 ps of the clock arrival script's L in run r4, and both figures are
+given in the integration notes.
+
+Release 1.2 placed the partition's input buffers at their pins, and its tree
+came out one level shorter (path depth 5 to 6). Its mean register arrival is
+206.6 ps at SS and 121.6 ps at FF (258.2 and 146.2 ps in run r3), so the top
+no longer leads the partition pins by the longer tree, and L fell with it. In
+run r4 every register of the block lies within 20.1 ps of L at SS and 14.2 ps
+at FF, every partition pin within 12.9 ps of its target, and each pin takes
+one delay buffer. The tables below are those of run t04, and run r4's figures
+are in ``runs/r4_release.rst`` and the integration notes.
 
 
 Arrival target
@@ -174,7 +184,9 @@ No pin takes a delay buffer in run t04. In run t03 the tree step gave
 (38.0 ps for its flops). A late capture takes hold margin from the spine into
 the partitions' input registers (review finding R12). The top's timer sees this
 through the views, and the layout constraints give captures at the partitions'
-``clk`` pins 25 ps more hold uncertainty than the rest.
+``clk`` pins 3 ps more hold uncertainty than the rest (25 ps up to release
+1.1), for the pins' measured drift from global route to sign-off
+(``runs/t06_hold_area_power.rst``).
 
 
 How the trees are built

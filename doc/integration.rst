@@ -9,9 +9,10 @@ runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
 specification, sections Floorplan and Power grid. The figures below come from
-run r3, the clean rebuild of release 1.1, where a section says so, and
-otherwise from run t04. The partition's layout is the same in both, and the
-top's differs in its clock tree and hold buffers.
+run r4, the clean rebuild of release 1.2, except where a section names another
+run. Release 1.2 changed the partition's layout (its input buffers at their
+pins) and the top's clock tree and hold buffers, and the arrival target with
+them.
 
 
 Outline
@@ -70,24 +71,31 @@ The block's port registers, its spine registers and the partitions' flops share
 one clock arrival target L after the ``clk`` pin (Moab-PBUF design
 specification, section Clock tree and arrival target). ``reg_clk`` has its own.
 
-===========  ======  ===========  =============================
-Clock        Corner  Target (ps)  Mean over every register (ps)
-===========  ======  ===========  =============================
-``clk``      SS      535.5        546.3
-``clk``      TT      406.2        not measured
-``clk``      FF      333.1        335.7
-``reg_clk``  SS      66.8         66.8
-``reg_clk``  TT      48.5         not measured
-``reg_clk``  FF      38.1         38.1
-===========  ======  ===========  =============================
+===========  ======  ===========  ==============================
+Clock        Corner  Target (ps)  Clock arrival script (ps)
+===========  ======  ===========  ==============================
+``clk``      SS      506.2        506.5
+``clk``      TT      382.8        not measured
+``clk``      FF      313.6        313.6
+``reg_clk``  SS      66.4         66.4
+``reg_clk``  TT      48.3         not measured
+``reg_clk``  FF      38.0         38.0
+===========  ======  ===========  ==============================
 
 The target column is the mean register clock arrival that the sign-off of run
-t04 measured in each corner, the same in all three modes, and every port delay
-counts from it. The last column is the clock arrival script of run t04,
-taken over every register of the flat design, the partitions' flops included,
-at SS and FF only. Every register of the block lies within 27.3 ps of that
-mean at SS and 19.5 ps at FF, and the top's 883 port registers within 19.3 ps
-and 15.5 ps (Moab-PBUF top clock notes, section Arrival target).
+r4 (release 1.2) measured in each corner, the same in all three modes, and
+every port delay counts from it. The last column is the clock arrival script
+of the same run, over the top's own registers, at SS and FF only. Every
+register of the block, the partitions' flops included, lies within 20.1 ps of
+it at SS and 14.2 ps at FF, and the top's 883 port registers within 14.8 ps
+and 12.1 ps (Moab-PBUF top clock notes, section Arrival target).
+
+Release 1.2 changes these figures. Release 1.1 gave 535.5, 406.2 and 333.1 ps
+(run t04). The partition's own tree is now one level shorter (mean register
+arrival 206.6 ps at SS against 258.2 ps), so the top no longer leads the
+partitions' pins by the longer tree, and L fell by 29.3, 23.4 and 19.5 ps.
+The chip's tree must balance the neighbours' registers to the new L, and the
+standalone constraints of ``make handoff`` carry it.
 
 Each port delay counts from a reference clock edge that reaches the neighbour's
 register L after the edge at the block's ``clk`` pin. An input budget is the
@@ -138,9 +146,9 @@ out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
 ns from the pin to the synchronizers, and they have no hold check. The test
 inputs are constant by case analysis in the modes that do not use them. At the
-sign-off of run r3 the block met every budget with a worst setup slack of
-+32.2 ps and a worst hold slack of +8.5 ps over every mode and corner. Flat
-timing of both levels gives +21.1 ps and +11.1 ps.
+sign-off of run r4 the block met every budget with a worst setup slack of
++49.5 ps and a worst hold slack of +6.5 ps over every mode and corner. Flat
+timing of both levels gives +48.3 ps and +6.5 ps.
 
 
 Resets
@@ -212,7 +220,8 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run r3, whose shift and capture simulation passed.
+netlists of run r4, whose shift and capture simulation passed with every flop
+checked.
 
 ================  =================================  =======  =====  =======
 Chains            Contents                           Clock    Flops  Inverts
@@ -275,45 +284,44 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The power below is the sign-off of
-run t04 in ``func`` mode over the testbench's workload window (6,000 ns of a
-write and a read in each cycle, with random data and every lane bit toggling),
-at TT with the TT parasitics and a 0.70 V supply. The workload is taken as the
-peak, and the IR limit applies at 1.25 times it.
+run r4 (release 1.2) in ``func`` mode over the testbench's workload window
+(6,000 ns of a write and a read in each cycle, with random data and every lane
+bit toggling), at TT with the TT parasitics and a 0.70 V supply. The workload
+is taken as the peak, and the IR limit applies at 1.25 times it.
 
 =====  =============  ============  =============  ============
 Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
 =====  =============  ============  =============  ============
-VDD    597.0          853           746.2          1,066
-VSS    597.0          853           746.2          1,066
+VDD    588.7          841           735.8          1,051
+VSS    588.7          841           735.8          1,051
 =====  =============  ============  =============  ============
 
-Of the 597.0 mW, the top's own cells take 29.4 mW and each partition copy 70.9
+Of the 588.7 mW, the top's own cells take 25.8 mW and each partition copy 70.4
 mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
-10.8 mV (1.55%) on VDD and 9.8 mV (1.40%) on VSS in the top, from the bumps to
-the partitions' feed points, and 2.8 mV (0.40%) on VDD and 3.6 mV (0.51%) on
-VSS inside a partition. Drop in the package is not part of these figures.
+10.7 mV (1.53%) on VDD and 9.7 mV (1.38%) on VSS in the top, from the bumps to
+the partitions' feed points, and 2.8 mV (0.40%) on each rail inside a
+partition. Drop in the package is not part of these figures.
 
 The table gives each placement's drop at 1.25 times peak, which is 1.25 times
 the sum of the top's drop at that copy and the partition's own drop. It comes
-from run t04, and the limit is 3% of 0.70 V on each rail.
+from run r4, and the limit is 3% of 0.70 V on each rail.
 
 ============  ==========  ==========  ==========  ==========
 Copy          VDD top     VDD at      VSS top     VSS at
               (mV)        1.25x (%)   (mV)        1.25x (%)
 ============  ==========  ==========  ==========  ==========
-``u_part_0``  10.355      2.353       6.539       1.808
-``u_part_1``  7.647       1.870       9.144       2.273
-``u_part_2``  10.333      2.349       6.522       1.805
-``u_part_3``  7.646       1.870       9.126       2.270
-``u_part_4``  10.817      2.436       7.119       1.911
-``u_part_5``  8.066       1.945       9.784       2.387
-``u_part_6``  10.789      2.431       7.100       1.908
-``u_part_7``  8.049       1.942       9.678       2.368
+``u_part_0``  10.252      2.335       6.477       1.657
+``u_part_1``  7.589       1.859       9.072       2.121
+``u_part_2``  10.248      2.334       6.469       1.656
+``u_part_3``  7.582       1.858       9.050       2.117
+``u_part_4``  10.704      2.416       7.049       1.759
+``u_part_5``  7.988       1.931       9.692       2.231
+``u_part_6``  10.695      2.414       7.039       1.758
+``u_part_7``  7.983       1.930       9.598       2.215
 ============  ==========  ==========  ==========  ==========
 
-The partition's own drop is 2.824 mV on VDD and 3.585 mV on VSS in every copy.
-Run r3 gave the same figures within 0.01 mV.
-The worst placement is ``u_part_4`` on VDD, at 2.44%.
+The partition's own drop is 2.823 mV on VDD and 2.804 mV on VSS in every copy.
+The worst placement is ``u_part_4`` on VDD, at 2.42%.
 
 
 Bumps and layers
@@ -405,31 +413,28 @@ and sign-off parasitics, read flat.
 =================  ===============  ===============  ===============  ===============
 Class              Partition SS     Partition FF     Top SS           Top FF
 =================  ===============  ===============  ===============  ===============
-clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      -0.01 / 0.00
-address            0.00 / +0.62     0.00 / +0.25     0.00 / +1.63     0.00 / +0.80
-request            -0.01 / 0.00     -0.01 / 0.00     0.00 / +1.51     0.00 / +1.89
-read data          0.00 / +0.64     0.00 / +0.27     0.00 / +1.60     0.00 / +0.81
-lanes              -0.01 / +0.72    -0.01 / +0.31    -0.01 / +1.66    -0.01 / +0.82
-register port                                        -0.01 / +2.52    -0.01 / +1.74
-scan and test      0.00 / +0.56     0.00 / +0.26     0.00 / +1.77     0.00 / +1.09
+clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / +0.01     0.00 / 0.00
+address            0.00 / +0.53     0.00 / +0.23     0.00 / +1.59     0.00 / +0.75
+request            -0.01 / +0.01    -0.01 / +0.01    -0.01 / +1.47    0.00 / +1.48
+read data          0.00 / +0.55     0.00 / +0.24     0.00 / +1.54     0.00 / +0.76
+lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.56    -0.01 / +0.78
+register port                                        -0.01 / +0.39    0.00 / +0.16
+scan and test      0.00 / +0.50     0.00 / +0.23     0.00 / +1.69     -0.01 / +1.05
 =================  ===============  ===============  ===============  ===============
 
 Each entry gives the worst optimistic and the worst pessimistic arc of the
 class in ps, model less flat timing, from ``make timing-model-check`` on the
-hand-off of run r3. A negative difference on a setup, hold or late delay arc,
+hand-off of run r4. A negative difference on a setup, hold or late delay arc,
 or a positive one on an early delay arc, is optimistic.
 
 - Apply the chip's cell derates to the models' delay arcs, as to any cell, and
   no derate to their setup and hold arcs, which carry the block's own.
-- The top's own sign-off still times the partitions through the partition's
-  views. There, the wire behind each partition input counts only as a pin load
-  driven by an ideal ramp, so hold on the lanes into the first partition of
-  each row reads up to about 12 ps better than flat timing at SS. The top's
-  layout keeps 25 ps more hold margin at the partitions' clock pins for it, and
-  the flat timing script holds every mode at SS and FF.
-  On run r3 the lanes keep at least 33.8 ps of hold in flat timing at FF, and
-  the view's optimism is 10.9 ps at SS and 7.6 ps at FF at most
-  (``runs/t05_scan_enable_views.rst``).
+- The top's own sign-off times the partitions through the partition's views.
+  Each input's buffer stands at its pin, so the view gives every input 0.6 to
+  1.4 fF and no wire behind it. ``make view-timing-check`` holds the top's
+  timing through the views to flat timing at every input of all eight copies:
+  in run r4 they agree within 0.7 ps in every mode at SS and FF. The top's
+  layout keeps 3 ps more hold margin at the partitions' clock pins.
 
 
 Estimates and open items
@@ -441,14 +446,14 @@ The SRAMs have typical views only, so the following figures are estimates:
   slack on a path through an SRAM, in the partition's sign-off and in its timing
   views. The hold buffers in front of the SRAM inputs were sized from the same
   typical view.
-- SRAM power. It is 58.9 mW of each partition's 70.9 mW (34.1 mW from the
+- SRAM power. It is 58.9 mW of each partition's 70.4 mW (34.1 mW from the
   typical view and 24.8 mW from the sign-off allowance of 2.5 mW for each
-  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 596.6 mW, so the
+  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 588.7 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r3:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r4:
 
-- drc fails rule M4.W.3 with 7,590 markers, each on the M4 enclosure of a grid
+- drc fails rule M4.W.3 with 8,425 markers, each on the M4 enclosure of a grid
   via that lands on an SRAM power pin inside a partition copy. The check draws
   a black box's pins only at the level that places it, and the partition's own
   run, which draws them, passes. The block is therefore not signed off.

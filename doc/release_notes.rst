@@ -2,6 +2,75 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 recovers the hold buffers, cell area and power that the top's
+hold margins of release 1.1 cost, and removes the error of the partition's
+timing views at its cause. Its commit is the one that adds this section, and
+run r4 rebuilt it from a clean checkout of b3990b0, whose later commits change
+documents and records only.
+
+Changes
+-------
+
+- Every input of the partition has its buffer placed and fixed at its pin
+  (``mbist_en``, which has none, its first register). The views had given the
+  wire behind each input only as a pin capacitance of up to 19.7 fF, driven at
+  the top by an ideal ramp, so the top's sign-off read the lanes' hold up to
+  10.9 ps better than flat timing. The views now give every input 0.6 to
+  1.4 fF, and agree with flat timing within 0.7 ps at every input of all eight
+  copies. No cell is added.
+- ``pt_out`` is loaded with 9 fF, the last copy's route to the block's port
+  and that port's load, where 25 fF had counted the next copy's input wire,
+  which is now the partition's own.
+- The top repairs hold with 11 ps in hand, where it kept 15 ps, and captures at
+  the partitions' ``clk`` pins take 3 ps more hold uncertainty, where they took
+  25 ps. Both come from measured figures (``runs/t06_hold_area_power.rst``).
+- The partition's tree came out one level shorter, so its insertion delay and
+  the block's clock arrival target L fell. This is an interface change (below).
+- New project check ``make view-timing-check``, run by ``make signoff``: the
+  top's own sign-off timing through the views against flat timing at every
+  partition input, by class, within 5 ps.
+- The flat timing script picks its port reference register among the top's
+  own registers, as sign-off does.
+- The scan capture test counts a flop with an unknown expected value as not
+  checked, by cause, and fills and reads the SRAMs before the capture, which
+  leaves no such flop.
+- The scripts' summary tells a miss with its row in ``signoff/pending`` from
+  one without, and ``make signoff`` fails on the latter.
+
+Interface change
+----------------
+
+The clock arrival target L is now 506.2 ps at SS, 382.8 ps at TT and 313.6 ps
+at FF (``reg_clk`` 66.4, 48.3 and 38.0 ps), against 535.5, 406.2 and 333.1 ps
+in the integration notes of release 1.1. Every port budget counts from L, so
+the chip's tree must balance the neighbours' registers to the new figures,
+which the standalone constraints of ``make handoff`` carry. The ports, their
+budgets and the partition's outline and pins are unchanged.
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r4), and also
+  under ``signoff run --release`` (29 checks, record included).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 8,425 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item. Every other check passes. Its release run
+  was not run, because one whole top sign-off takes about 2.5 hours on this
+  machine (``runs/r4_release.rst``).
+- The top's hold buffers fell from 6,613 to 3,885, the block's standard-cell
+  area from 20,970.7 to 20,691.4 um2, and the block's power at the workload
+  from 593.3 mW (release 1.1 restated on the same boundary loads; 598.1 mW as
+  recorded) to 588.7 mW.
+- Sign-off: setup +49.5 ps and hold +6.5 ps at the top, +106.4 ps and +19.1 ps
+  at the partition. Flat timing +48.3 and +6.5 ps in every mode at SS and FF.
+- The views agree with flat timing within 0.7 ps at every partition input, and
+  both timing models within 1.69 ps of flat timing in every arc class.
+- Partition utilization stays at 42.0% against 47%.
+
+
 Release 1.1
 ===========
 
@@ -62,8 +131,10 @@ Commits
 
 - Release 1.0: 01cce77
 - Release 1.0.1: 64b975d
-- Release 1.1: the commit that adds this section (layout, views and sign-off
-  of run r3 from a0e0766, whose later commits change documents and records
+- Release 1.1: 46bf03c (layout, views and sign-off of run r3 from a0e0766,
+  whose later commits change documents and records only)
+- Release 1.2: the commit that adds its section (layout, views and sign-off
+  of run r4 from b3990b0, whose later commits change documents and records
   only)
 
 Release 1.0.1

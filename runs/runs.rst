@@ -152,3 +152,25 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 7,590 M4.W.3 markers on SRAM pins
      - n/a
      - :doc:`r3_release`
+   * - t06
+     - both
+     - partition with its input buffers at their pins, to GDS with whole sign-off; top trials f1 and f2 to
+       GDS with new hold margins, judged with sign-off's slack and electrical and the project's scripts;
+       view timing check within 0.7 ps
+     - +37.0 (sign-off, f2)
+     - 0
+     - +8.2 (sign-off, f2); flat +8.2
+     - n/a
+     - not run (top)
+     - 1,999.0 (partition)
+     - :doc:`t06_hold_area_power`
+   * - r4
+     - both
+     - clean rebuild of b3990b0 with --record (release 1.2): partition SIGNOFF PASS (also --release); top SIGNOFF OPEN (drc, tool row)
+     - +49.5 (sign-off)
+     - 0
+     - +6.5 (sign-off); flat +6.5
+     - n/a
+     - 8,425 M4.W.3 markers on SRAM pins
+     - 4,699.3 (top)
+     - :doc:`r4_release`

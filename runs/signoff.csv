@@ -4,19 +4,19 @@ moab_pbuf,bench_idle_read_latency,13
 moab_pbuf,bench_window_end_ns,8395
 moab_pbuf,bench_window_start_ns,2395
 moab_pbuf,bench_write_read_pct,100
-moab_pbuf,cell_area_um2,4956.41
+moab_pbuf,cell_area_um2,4699.31
 moab_pbuf,core_area_um2,292381
 moab_pbuf,die_area_um2,292381
 moab_pbuf,excepted_endpoints,1786
 moab_pbuf,exceptions,11
-moab_pbuf,hold_slack_ns,0.008506
+moab_pbuf,hold_slack_ns,0.006469
 moab_pbuf,max_delays_ns,1
 moab_pbuf,period_ns,1
-moab_pbuf,power_mw,598.087
-moab_pbuf,setup_slack_ns,0.032181
-moab_pbuf,synth_cells,18530
+moab_pbuf,power_mw,588.654
+moab_pbuf,setup_slack_ns,0.049507
+moab_pbuf,synth_cells,18534
 moab_pbuf,timed_endpoints,63925
-moab_pbuf,wire_length_um,912353
+moab_pbuf,wire_length_um,909335
 pbuf_partition,bench_cycles,9078
 pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395

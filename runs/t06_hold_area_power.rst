@@ -567,8 +567,15 @@ general margin to 11 ps before the clean rebuild, whose layout is therefore a th
      - +37.0 / +8.2
      - +35.9 / +8.2
      - +23.8
+   * - r4 (release)
+     - 11 / 3
+     - 3,885
+     - +49.5 / +6.5
+     - +48.3 / +6.5
+     - +25.0
 
-Sign-off figures of f1 and f2 come from ``signoff run --only slack,electrical``, both passing, and the flat
+Sign-off figures of f1 and f2 come from ``signoff run --only slack,electrical``, both passing, and r4's
+from the clean rebuild's whole sign-off, and the flat
 figures from ``make flat-timing`` with the corrected reference register (r3's flat hold reads +8.4 ps with
 it, +11.1 ps without). The margins cost few buffers now: going from f1 to f2 saved 18. The rest of the
 saving against r3 comes from the margins of release 1.1 and from the shorter clock paths (next section).
