@@ -48,6 +48,13 @@ slvt-share: $(BUILD)/scripts/slvt_share.tsv
 partition-floorplan: $(BUILD)/scripts/partition_floorplan.tsv
 ir-drop: $(BUILD)/scripts/ir_drop.tsv
 
+# The tables of the clock notes' sections Arrival target and Partition clock pins, from the clock arrival
+# script's func mode; they are pasted into doc/clock_notes.rst by hand.
+.PHONY: clock-notes-tables
+clock-notes-tables: clock-arrival
+	$(PYTHON) scripts/clock_notes_tables.py $(BUILD)/scripts/clock_arrival func > $(BUILD)/scripts/clock_notes_tables.rst
+	@echo "written: $(BUILD)/scripts/clock_notes_tables.rst"
+
 $(BUILD)/scripts/slvt_share.tsv: FORCE
 	@mkdir -p $(@D) && rm -f $@
 	$(PYTHON) scripts/slvt_share.py --macro fakeram_256x64 --macro fakeram7_128x64 --figures $@ \

@@ -20,21 +20,19 @@ given in the integration notes.
 Release 1.2 placed the partition's input buffers at their pins, and its tree
 came out one level shorter (path depth 5 to 6). Its mean register arrival is
 206.6 ps at SS and 121.6 ps at FF (258.2 and 146.2 ps in run r3), so the top
-no longer leads the partition pins by the longer tree, and L fell with it. In
-run r4 every register of the block lies within 20.1 ps of L at SS and 14.2 ps
-at FF, every partition pin within 12.9 ps of its target, and each pin takes
-one delay buffer. The tables below are those of run t04, and run r4's figures
-are in ``runs/r4_release.rst`` and the integration notes.
+no longer leads the partition pins by the longer tree, and L fell with it.
 
 
 Arrival target
 ==============
 
-The figures below come from run t04 (``make clock-arrival`` on the top's final
-netlist and sign-off parasitics, one session for each corner, with the
-partition's SS and FF timing views). Arrivals are taken midway between early
-and late, with the 5 % derates of the constraints, in ``func`` mode. The
-typical corner was not measured.
+The figures below come from run r4 (``make clock-arrival`` on the top's final
+netlist and sign-off parasitics, one session for each corner, with both levels'
+netlists and parasitics read flat). Arrivals are taken midway between early and
+late, with the 5 % derates of the constraints, in ``func`` mode. The typical
+corner was not measured. The tables of this section and the next are generated:
+``make clock-notes-tables`` writes them with ``scripts/clock_notes_tables.py``
+from that script's output, and they were pasted here from run r4's.
 
 .. list-table::
    :header-rows: 1
@@ -50,55 +48,56 @@ typical corner was not measured.
    * - top spine
      - ``clk``
      - SS
-     - 546.3
+     - 506.5
      - 2,430
-     - 520.2
-     - 554.8
-     - 26.1
+     - 491.7
+     - 518.1
+     - 14.8
    * - top port registers
      - ``clk``
      - SS
-     - 546.3
+     - 506.5
      - 883
-     - 527.0
-     - 542.4
-     - 19.3
+     - 491.7
+     - 511.2
+     - 14.8
    * - register port
      - ``reg_clk``
      - SS
-     - 66.8
-     - 83
      - 66.4
-     - 67.2
+     - 83
+     - 66.0
+     - 66.8
      - 0.4
    * - top spine
      - ``clk``
      - FF
-     - 335.7
+     - 313.6
      - 2,430
-     - 316.2
-     - 349.7
-     - 19.5
+     - 299.4
+     - 322.8
+     - 14.2
    * - top port registers
      - ``clk``
      - FF
-     - 335.7
+     - 313.6
      - 883
-     - 320.2
-     - 341.6
-     - 15.5
+     - 301.5
+     - 318.4
+     - 12.1
    * - register port
      - ``reg_clk``
      - FF
-     - 38.1
+     - 38.0
      - 83
-     - 37.5
-     - 38.5
+     - 37.4
+     - 38.4
      - 0.5
 
-The skew of ``clk`` over the top's spine registers is 34.6 ps at SS and 33.5 ps
-at FF. The 883 port registers of the top lie within 19.3 ps of L, against the
-specification's 30 ps.
+The skew of ``clk`` over the top's spine registers is 26.4 ps at SS and 23.5 ps
+at FF. The 883 port registers of the top lie within 14.8 ps of L, against the
+specification's 30 ps. In the ``scan_shift`` mode the partitions' flops lie up
+to 20.1 ps from L at SS (``u_part_2``), 0.1 ps more than in ``func``.
 
 
 Partition clock pins
@@ -106,8 +105,8 @@ Partition clock pins
 
 The partition's insertion delay I_p is its mean register clock arrival behind
 its ``clk`` pin, which the partition's view session records with each view:
-259.6 ps at SS and 146.7 ps at FF. In the top, with the wire into the pin, the
-measured I_p is 264 to 267 ps at SS and 150 to 151 ps at FF. The pin target is
+206.6 ps at SS and 121.6 ps at FF. In the top, with the wire into the pin, the
+measured I_p is 208.2 to 208.3 ps at SS and 122.9 ps at FF. The pin target is
 L - I_p.
 
 .. list-table::
@@ -121,72 +120,74 @@ L - I_p.
      - From its target (ps)
      - Flops at FF, worst from L (ps)
    * - ``u_part_0``
-     - 291.0
-     - +9.3
-     - 21.9
-     - 194.4
-     - +8.9
-     - 14.8
+     - 298.1
+     - -0.2
+     - 8.0
+     - 193.6
+     - +2.9
+     - 6.5
    * - ``u_part_1``
-     - 294.4
-     - +14.7
-     - 27.3
-     - 192.3
-     - +7.7
-     - 13.6
+     - 298.5
+     - +0.3
+     - 8.4
+     - 193.6
+     - +2.9
+     - 6.5
    * - ``u_part_2``
-     - 286.1
-     - +4.4
-     - 17.0
-     - 186.3
-     - +0.9
-     - 6.7
+     - 285.4
+     - -12.9
+     - 20.0
+     - 180.6
+     - -10.1
+     - 13.6
    * - ``u_part_3``
-     - 281.0
-     - -0.7
-     - 11.9
-     - 187.9
-     - +2.4
-     - 8.3
+     - 296.3
+     - -1.9
+     - 9.0
+     - 192.3
+     - +1.6
+     - 5.2
    * - ``u_part_4``
-     - 293.0
-     - +12.9
-     - 25.5
-     - 191.2
-     - +6.5
-     - 12.3
+     - 298.0
+     - -0.3
+     - 7.9
+     - 193.5
+     - +2.8
+     - 6.4
    * - ``u_part_5``
-     - 287.1
-     - +7.2
-     - 19.8
-     - 186.0
-     - +1.3
-     - 7.2
+     - 298.4
+     - +0.2
+     - 8.3
+     - 187.3
+     - -3.3
+     - 6.8
    * - ``u_part_6``
-     - 283.2
-     - +1.4
-     - 14.0
-     - 183.7
-     - -1.8
-     - 7.5
+     - 294.0
+     - -4.2
+     - 11.3
+     - 189.9
+     - -0.8
+     - 4.2
    * - ``u_part_7``
-     - 279.7
-     - -2.0
-     - 10.6
-     - 186.7
-     - +1.3
-     - 7.1
+     - 295.0
+     - -3.3
+     - 10.3
+     - 190.8
+     - +0.2
+     - 3.7
 
-Every copy has its flops within 27.3 ps of L at SS and 14.8 ps at FF, against
-the 30 ps of the specification, and every pin lies within 15 ps of its target.
-No pin takes a delay buffer in run t04. In run t03 the tree step gave
-``u_part_5`` one, from placement estimates, and its pin landed 25.4 ps late
-(38.0 ps for its flops). A late capture takes hold margin from the spine into
-the partitions' input registers (review finding R12). The top's timer sees this
-through the views, and the layout constraints give captures at the partitions'
-``clk`` pins 3 ps more hold uncertainty than the rest (25 ps up to release
-1.1), for the pins' measured drift from global route to sign-off
-(``runs/t06_hold_area_power.rst``).
+Every copy has its flops within 20.0 ps of L at SS and 13.6 ps at FF in
+``func``, against the 30 ps of the specification, and every pin lies within
+12.9 ps of its target. The pin of ``u_part_2`` is the earliest at both corners,
+as it was in the tree step's placement estimate (297.6 ps before its buffer,
+against 303.4 to 308.8 ps for the other copies). Each pin takes one delay
+buffer in run r4 (none in run t04). In run t03 the tree step gave ``u_part_5`` one, from placement
+estimates, and its pin landed 25.4 ps late (38.0 ps for its flops). A late
+capture takes hold margin from the spine into the partitions' input registers
+(review finding R12). The top's timer sees this through the views, and the
+layout constraints give captures at the partitions' ``clk`` pins 3 ps more hold
+uncertainty than the rest (25 ps up to release 1.1), for the pins' measured
+drift from global route to sign-off (``runs/t06_hold_area_power.rst``).
 
 
 How the trees are built
@@ -203,13 +204,16 @@ How the trees are built
   of it, beside it in the spine, while a ``BUFx2`` or ``BUFx4`` brings the pin
   nearer L - I_p without making it late. Routing moves every pin later against
   its target than this estimate, so a buffer that overshoots here lands later
-  still. The buffers are kept out of later repair. In run t04 no pin takes one.
+  still. The buffers are kept out of later repair. In run r4 every pin takes one
+(a ``BUFx2`` or ``BUFx4``), and the estimate then put the pins 6 to 19 ps ahead
+of their target of 338.9 ps; in run t04 no pin took one.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- The extracted layout reads L about 38 ps earlier than the placement
-  estimates did (546.3 against 584.7 ps at SS) and the pins 22 to 42 ps
-  earlier, and global-route estimates read the whole tree about 40 ps later
-  than extraction. The figures here are the extracted ones.
+- The extracted layout reads L 39 ps earlier than the placement estimates did
+  (506.5 against 545.5 ps at SS in run r4; 546.3 against 584.7 ps in run t04)
+  and the pins 34 to 38 ps earlier (22 to 42 ps in run t04). In run t04,
+  global-route estimates read the whole tree about 40 ps later than extraction;
+  run r4 did not measure this. The figures here are the extracted ones.
 
 ``scan_en`` is buffered as a high-fanout net that drives the ``clk`` registers'
 enables, the clock gates' test enables and the partitions' ``scan_en`` pins.
@@ -222,7 +226,10 @@ sign-off mode leaves both free.
 Run
 ===
 
-The figures come from run t04: the frozen RTL of run t03, laid out through the
-flow in ``flow/moab_pbuf`` with the partition's views and GDS of the same run.
-The flow's own timer reads +34.4 ps of setup and +10.3 ps of hold slack on that
-layout, and sign-off reads +36.7 ps and +8.4 ps.
+The figures come from run r4, the clean rebuild of release 1.2
+(``runs/r4_release.rst``): the top laid out through the flow in
+``flow/moab_pbuf`` with the partition's views and GDS of the same run. The
+flow's own timer reads +43.1 ps of setup and +7.1 ps of hold slack on that
+layout, and sign-off reads +49.5 ps and +6.5 ps. The tree step's estimates are
+from the layout log of run r4 (messages FLW-0913). Earlier runs' figures stand
+where a sentence names them.

@@ -131,10 +131,11 @@ check or script that covers the case.
      - The top's tree reaches each partition's ``clk`` pin early by the
        partition's insertion delay from its timing view, and all flops share
        one arrival target, which the clock notes record. Captures at the
-       partitions' ``clk`` pins take 25 ps more hold margin in layout,
-       because the views undervalue hold on the lanes into them.
-     - flat timing script at FF (+10.0 ps, run t04), clock arrival script,
-       clock notes
+       partitions' ``clk`` pins take 3 ps more hold margin in layout, for
+       the pins' drift from global route to sign-off (25 ps up to release
+       1.1, when the views undervalued hold on the lanes into them).
+     - flat timing script at FF (+6.5 ps, run r4), view timing check
+       (within 0.7 ps, run r4), clock arrival script, clock notes
    * - S1
      - Port delays had no stated clock reference. With a 300 ps arrival
        target and budgets counted from the ``clk`` pin, a 700 ps ``pt_in``
