@@ -103,9 +103,9 @@ edge on M4 and obstruct M1 to M4. ``rd_out`` is registered, and the data of the
 address sampled at one edge is valid after that edge. The views give a
 clock-to-output of 218 ps and a setup and hold of 50 ps. They are typical views
 only. The SRAMs therefore take a 10% derate, and all SRAM timing figures at the
-SS and FF corners are estimates. We write both simulation models, because the
+SS and FF corners are estimates. The project writes both simulation models, because the
 kit's 256x64 model ORs a write into the old word and the 128x64 has none. In
-our models a write with ``ce_in`` and ``we_in`` high replaces the word, and
+the project's models a write with ``ce_in`` and ``we_in`` high replaces the word, and
 read data with ``ce_in`` low is undefined.
 
 
@@ -498,7 +498,7 @@ budgets therefore meets flat timing.
   drives the partition on the other side of the spine. The top needs its
   clock-to-output, the 65 um route (a repeater and about 40 ps of wire at SS)
   and hold buffers at the fast corner. The partition's boundary register stands
-  within a few microns of its pin. We give the top 600 ps, which leaves the
+  within a few microns of its pin. The top gets 600 ps, which leaves the
   partition 370 ps for pin to register and setup. The minimum is 30 ps, below
   the 45 ps that the spine route gives at FF (R12).
 - Spine outputs come from the partition's output register and go to a return or
@@ -581,7 +581,7 @@ IR drop
 
 The specification allows 3% static drop per rail at 1.25 times peak power.
 Because static drop scales with current, that is 2.4% at the workload's power,
-which is the peak load. We split it as follows.
+which is the peak load. It is split as follows.
 
 - Partition, 0.6%, from the M7/M6 crossings to the cells and SRAM pins. The
   partition's run is fed at the points where the top's M7 straps cross its M6
@@ -664,7 +664,7 @@ synthesis of each level is counted against 22,000 and 14,000, and
 ``BANKS_PER_PARTITION`` is then set to 3 or 4, whichever comes nearer the
 planned size. Both counts are recorded with the runs.
 
-With three banks we keep the 150 x 150 um outline. A 100 um partition would
+With three banks the 150 x 150 um outline stays. A 100 um partition would
 make the top 440 um wide and about 1:1, far from 1.4:1. Utilization would then
 fall to about 33% (an estimate, with the cells scaled by the bank count).
 

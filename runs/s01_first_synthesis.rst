@@ -48,8 +48,8 @@ Consequences
   outline is about 36% before scan, clock tree and repair, against 47%. The outline is still the bump-grid
   outline nearest 47% (see the plan's floorplan section), and no logic is added to reach a size.
 - The locked planned sizes (44,000 and 28,000 cells) are twice the estimates of the requirements. The size
-  check allows 1.5 times them. We hold synthesis to the requirements' figures in our own records and list the
-  difference in ``signoff/pending``.
+  check allows 1.5 times them. Synthesis is held to the requirements' figures in the project's own records, and the
+  difference is listed in ``signoff/pending``.
 
 Equivalence of both netlists with the RTL was proved (``make equivalence``, the target then named after the checker), with the partitions as boxes at the
 top.

@@ -9,9 +9,9 @@ Hold buffers of run r3
 ----------------------
 
 The top's layout of release 1.1 (run r3) holds 6,613 hold buffers, against 4,746 in release 1.0.1 (run r2).
-We followed every one of them to the paths it serves, split the hold that those paths need at FF into its
-parts, and measured how far hold slack falls from global route to sign-off on the layouts that still have
-both. Every figure is in ps, at FF and in ``func``, unless the line says otherwise. The tables behind this
+Every one of them was followed to the paths it serves, the hold that those paths need at FF was split into
+its parts, and the fall of hold slack from global route to sign-off was measured on the layouts that still
+have both. Every figure is in ps, at FF and in ``func``, unless the line says otherwise. The tables behind this
 section are written by ``scripts/hold_buffer_classes.tcl`` and ``scripts/hold_buffer_classes.py``.
 
 The layout's hold repair names its buffers ``hold<N>``, and nothing else in the top has such a name. Every
@@ -108,14 +108,14 @@ at FF.
 
 Read return and lanes out need a word. Their 873 buffers sit on paths that keep 74 ps or more in the repair's
 own view, at either corner, and 85 ps or more at sign-off, so no hold check of the constraints asked for
-them. The repair at global route added 571 and 296 of them, and run r2 had 161 and none. We did not find
-what made the repair add them. On the worst of these paths at sign-off the four hold buffers give 58.4 ps of
+them. The repair at global route added 571 and 296 of them, and run r2 had 161 and none. What made the repair add
+them was not found. On the worst of these paths at sign-off the four hold buffers give 58.4 ps of
 its 85.2 ps.
 
 Required hold by class
 ----------------------
 
-We split the hold that each class needs at FF into the 8 ps of the constraints, the layout's margins (the
+The hold that each class needs at FF is split into the 8 ps of the constraints, the layout's margins (the
 15 ps of the repair everywhere, and 25 ps more at captures on ``u_part_*/clk``), the clock skew, the 0.95 and
 1.05 derates on the clock paths, the check of the capturing cell and the error of the partition's view. Skew
 is the nominal capture clock arrival less the launch clock arrival, read flat, so that it holds the part of
@@ -278,7 +278,7 @@ Hold slack from global route to sign-off
 ----------------------------------------
 
 For every hold endpoint of ``func`` at FF (11,451 registers and 1,393 output ports of the top, 6,544 partition
-pins) we compared two slacks:
+pins) two slacks were compared:
 
 - Global route: the layout's ``5_1_grt.odb``, after its repair, with the router's global-route estimate and
   the flow's layer values, in the router's timer. Constraints are ``func.sdc`` of the layout's own tree,
@@ -289,8 +289,8 @@ pins) we compared two slacks:
   and with its reference registers. Where no sign-off exists, the flow's own extraction (``6_final.spef``)
   stands in, with the reference register that sign-off's constraints pick in the same timer.
 
-The decrease is the first less the second. "Top" below is the top's registers and output ports together. We
-took three layouts:
+The decrease is the first less the second. "Top" below is the top's registers and output ports together.
+Three layouts were read:
 
 - r3, the layout of release 1.1, with its sign-off run.
 - r2, the layout of release 1.0.1, with its sign-off run.
@@ -300,7 +300,7 @@ took three layouts:
   that much short. Its layout log names the partition views of the main build folder of that time, whose
   timing arcs equal r3's and differ only in the clock tree path tables.
 
-Trial e1 of run t05 (``build``) was left out. That folder was laid out again while we worked, so its global-route
+Trial e1 of run t05 (``build``) was left out. That folder was laid out again while this record was made, so its global-route
 database no longer belongs to its sign-off run.
 
 .. list-table::
@@ -381,7 +381,7 @@ Below 65 ps, the same distance from the repair's target, the partition pins give
      - 9.9
      - 10.5, 9.8
 
-We split the decrease of the top's registers in three by timing each layout twice more. The layout's own
+The decrease of the top's registers is split in three by timing each layout twice more. The layout's own
 reference register reads the input port paths 0.4 to 5.2 ps worse at global route than sign-off's does on r3
 (up to 2.1 ps on r2), which makes their decrease smaller by as much. With sign-off's reference register on
 both sides, the wires alone (global-route estimate against the final parasitics, both in the router's timer)
@@ -410,7 +410,7 @@ Limits of this reading
 - No layout without the 873 read return and lanes out buffers was built.
 - Drift was measured on r3, r2 and t05's e2 only, and e2 has no sign-off run. t05's e1 was left out
   (above), and this run's trials were not measured.
-- Our OpenSTA sessions give sign-off's slack at every endpoint of r3 and r2 when they take sign-off's
+- The project's OpenSTA sessions give sign-off's slack at every endpoint of r3 and r2 when they take sign-off's
   reference registers. Left to pick its own, stand-alone OpenSTA takes another register on r3 than sign-off
   did, 0.46 ps apart on the port paths, so e2's sign-off side may be off by that much.
 - Why the router's repair put hold buffers on paths that meet hold by 74 ps was not looked into beyond the
