@@ -7,9 +7,12 @@ Release 1.2
 
 Release 1.2 recovers the hold buffers, cell area and power that the top's
 hold margins of release 1.1 cost, and removes the error of the partition's
-timing views at its cause. Its commit is the one that adds this section, and
-run r4 rebuilt it from a clean checkout of b3990b0, whose later commits change
-documents and records only.
+timing views at its cause. Its commit is 60da5fd, the one that adds this
+section, and run r4 rebuilt it from a clean checkout of b3990b0, whose later
+commits change documents and records only. The top's release run and the
+clock notes' tables of run r4 were recorded after 60da5fd, by commits that
+change no input of the layout or of sign-off. It is rebuilt as the section
+Rebuilding a release says, at 60da5fd.
 
 Changes
 -------
@@ -57,9 +60,11 @@ Status
   under ``signoff run --release`` (29 checks, record included).
 - ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
   marks 8,425 via enclosures on the SRAM power pins inside the partition
-  copies, the listed 'tool:' item. Every other check passes. Its release run
-  was not run, because one whole top sign-off takes about 2.5 hours on this
-  machine (``runs/r4_release.rst``).
+  copies, the listed 'tool:' item. Every other check passes. Under ``signoff
+  run --release``, run alone after the rebuild from a checkout of the release
+  commit 60da5fd, it gives SIGNOFF FAIL on that drc row alone, with the same
+  8,425 markers, 29 checks passed and the record 20 of 20
+  (``runs/r4_release.rst``, section Top release run).
 - The top's hold buffers fell from 6,613 to 3,885, the block's standard-cell
   area from 20,970.7 to 20,691.4 um2, and the block's power at the workload
   from 593.3 mW (release 1.1 restated on the same boundary loads; 598.1 mW as
@@ -166,7 +171,10 @@ limits in place for the sign-off command's ``lock`` check:
    make signoff SIGNOFF_FLAGS="-j 6"
    make handoff
 
-Run one whole sign-off of the top at a time, since each takes about 16 GB.
+Run one whole sign-off of the top at a time, since each takes about 16 GB. A
+release run of a level, ``signoff run signoff/NAME.toml --release --out
+build/signoff/release_NAME``, reads the same build; the top's took 97 minutes
+with ``-j 12`` in release 1.2.
 
 Release 1.0
 ===========

@@ -34,11 +34,37 @@ Runs
    * - partition: ``signoff run --release``
      - SIGNOFF PASS, 29 checks passed, record included
    * - top: ``signoff run --release``
-     - not run: one whole top sign-off takes about 2.5 hours on this machine, and a second did not fit the
-       session after the rebuild
+     - SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20: rule M4.W.3 with the same 8,425
+       markers on the same 598 windows, the listed 'tool:' row, which a release run does not admit;
+       run later, alone, from a checkout of the release commit 60da5fd over the same build (97 minutes
+       with ``-j 12``, its drc 5,840 s)
    * - ``make handoff``
      - both folders built; standalone SDC of every mode and corner read back within 0.001 ps; the timing
        model check passes every class of both models at SS and FF within 5 ps
+
+Top release run
+---------------
+
+The top's ``signoff run signoff/moab_pbuf.toml --release -j 12`` ran alone on the machine, after the
+rebuild, from a checkout of 60da5fd whose ``build`` held r4's results. Its last lines::
+
+    FAIL  drc          3 of 4 items passed, 5840 s
+            fail rule/M4.W.3: 8425 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (48.87, 362.66) in moab_pbuf, ... and 8422 more; stock blocks have none
+            [open: tool: every one of the 8,425 markers (run r4; ...) sits on the M4 enclosure of a grid
+            via that lands on an SRAM power pin inside a partition copy; ...]
+            note: the deck ran on 598 of the die's 2990 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL moab_pbuf (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The lines are folded and the bracketed reason is shortened. Of its 115 figures, all but one run time (the
+RTL simulation's) equal the rebuild's: setup +49.5 ps, hold +6.5 ps, cell area 4,699.3 um2, power
+588.65 mW. The drc row holds the same 8,425 markers of M4.W.3, so this second try of the 'tool:' row gave
+the same result. With that row open the block is not signed off.
 
 Top sign-off timing
 -------------------

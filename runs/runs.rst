@@ -166,7 +166,7 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - :doc:`t06_hold_area_power`
    * - r4
      - both
-     - clean rebuild of b3990b0 with --record (release 1.2): partition SIGNOFF PASS (also --release); top SIGNOFF OPEN (drc, tool row)
+     - clean rebuild of b3990b0 with --record (release 1.2): partition SIGNOFF PASS (also --release); top SIGNOFF OPEN (drc, tool row), under --release SIGNOFF FAIL on that row alone
      - +49.5 (sign-off)
      - 0
      - +6.5 (sign-off); flat +6.5

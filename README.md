@@ -11,7 +11,7 @@ eight hardened partitions of four banks (`pbuf_partition`) around a spine of top
 The picture is the routed top of run r4, with the eight partition copies drawn as their abstracts, made by
 `make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition of the same run is in
 `doc/images/pbuf_partition_routed.png`, the bump map in `doc/bump_map.csv` and `doc/images/bump_map.png`,
-and the IR maps of run r3 in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps`).
+and the IR maps of run r4 in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps RUN=r4`).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ on a path through an SRAM, and the SRAM power, is an estimate.
 | Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,935 at synthesis | r4 | yes |
 | Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,534 at synthesis | r4 | yes |
 | Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r4 | yes |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row) | r4 | no |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row), and under `--release` SIGNOFF FAIL on that row alone | r4 | no |
 
 The power split is sign-off's instance power. The top's own cells take 25.8 mW (30.5 mW in r3, of which
 the hold buffers 1.3 against 5.2 mW) and each partition copy 70.36 mW. Release 1.1's partition is restated
@@ -59,7 +59,8 @@ Closed: timing at both levels in every mode and corner and flat across the hiera
 flat timing at every partition input, the clock arrival target at every register, the IR targets, SLVT,
 channels, scan and MBIST in simulation, the hold, area and power recovery of release 1.2, and the
 partition's whole sign-off (SIGNOFF PASS, also under `--release`). The top's whole sign-off passes every
-check but drc.
+check but drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20;
+`runs/r4_release.rst`, section Top release run).
 
 Open, each with its row in `signoff/pending`:
 
@@ -67,15 +68,13 @@ Open, each with its row in `signoff/pending`:
   an SRAM power pin inside a partition copy. The sign-off command draws a black box's pins only for macros
   that the top itself places, so the row's reason starts with 'tool:', and `make nested-pin-markers` places
   every marker on such a pin and stands in. The partition's own drc, which draws those pins, passes. Because
-  of this row the top gives SIGNOFF OPEN, and the block is not signed off.
+  of this row the top gives SIGNOFF OPEN, and SIGNOFF FAIL under `--release`, and the block is not signed
+  off. The release run tried the row again and found the same 8,425 markers.
 - Partition utilization, 42.0% against 47%. The logic is about a third of the estimate, and no logic is
   added to reach a size.
 
 Also open, without a pending row:
 
-- The top's `signoff run --release` was not run for release 1.2, as for 1.1. The top's whole sign-off of
-  the clean rebuild took 2 hours 28 minutes (its drc 8,903 s on 598 windows), which left no
-  room for a second one in the session. With nothing else open it can fail only on the drc 'tool:' row.
 - 873 of release 1.1's hold buffers (read return and the lanes out of the last copy of each row) sat on
   paths with 74 ps or more of hold slack in the layout's own view. Why the repair added them was not found
   (`runs/t06_hold_area_power.rst`); whether the rebuilt top still has such buffers was not read.
