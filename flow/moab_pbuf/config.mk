@@ -71,6 +71,10 @@ export PARTITION_CLOCK_INSERTION ?= $(shell sed -n 's/.*SS: mean register clock 
 # within 40 ps of hold lost at most 7.9, 7.4 and 10.5 ps (run t06). The captures inside the partitions take
 # a margin of their own in the layout constraints.
 export HOLD_SLACK_MARGIN      = 11
+# Trial t07: after global route, take out the hold buffers that the repair gave to paths which keep the
+# margin without them (post_global_route.tcl). Off in release 1.2.
+export HOLD_BUFFER_TRIM      ?= 0
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/post_global_route.tcl
 
 # ROUTING
 # Signals route on M2 to M7, over the partitions on M7 alone; the supply grid goes up to M9.
