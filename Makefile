@@ -116,6 +116,27 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py --top $(SIGNOFF_TOP)/ir --partition $(SIGNOFF_PARTITION)/ir \
 	    --partition-sources signoff/pbuf_partition.sources.toml --liberty $(IR_LIBERTY) --run $(RUN) --output doc/images
 
+# HOLD REPAIR REPLAY
+# The top's global-route step again, from its tree-stage database, with scripts/hold_repair_replay.tcl wrapped
+# round the step's timing repair: the hold slack of every endpoint before and after the repair, and what the
+# repair gave to endpoints that met its margin before it ran (runs/t07_hold_repair_replay.rst). REPLAY_SPLIT=1
+# runs the repair as a setup call and a hold call, with the slack between them.
+REPLAY = $(BUILD)/scripts/hold_repair_replay
+REPLAY_SPLIT ?= 0
+.PHONY: hold-repair-replay
+# It reads the layout that the build holds and lays nothing out again, so it needs only the tree-stage files.
+hold-repair-replay: $(call layout_results,moab_pbuf)/4_cts.odb
+	rm -rf $(REPLAY) && mkdir -p $(REPLAY)/moab_pbuf/results/asap7/moab_pbuf/base
+	cp -r $(BUILD)/moab_pbuf/objects $(REPLAY)/moab_pbuf/
+	cp $(addprefix $(call layout_results,moab_pbuf)/,4_cts.odb 4_cts.sdc clock_period.txt) \
+	    $(REPLAY)/moab_pbuf/results/asap7/moab_pbuf/base/
+	REPLAY_DIR=$(abspath $(REPLAY)) REPLAY_SPLIT=$(REPLAY_SPLIT) $(call layout_flow,moab_pbuf) \
+	    WORK_HOME=$(abspath $(REPLAY))/moab_pbuf PRE_GLOBAL_ROUTE_TCL=$(abspath scripts/hold_repair_replay.tcl) \
+	    do-5_1_grt > $(REPLAY)/replay.log 2>&1 || { tail -n 20 $(REPLAY)/replay.log; exit 1; }
+	@tail -n 1 $(REPLAY)/replay.log
+	$(PYTHON) scripts/hold_repair_replay.py --before $(REPLAY)/slack_$(if $(filter 1,$(REPLAY_SPLIT)),between,before).tsv \
+	    --after $(REPLAY)/slack_after.tsv --margin 11 --output $(REPLAY)/replay.tsv
+
 # PARTITION IR SOURCES
 # The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off
 # configuration's included file. Rerun when the top's strap pattern changes.
