@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""What the global-route hold repair gave to endpoints that met its margin before it ran.
+"""What the global-route hold repair gave to paths that met its margin before it ran.
 
     scripts/hold_repair_replay.py --before slack_before.tsv --after slack_after.tsv --margin 11 \
         --output replay.tsv
 
-Both files come from scripts/hold_repair_replay.tcl. An endpoint counts as buffered when the worst
-fast-corner hold path into it holds more hold buffers after the repair than before; it counts as met
-before when its slack was at the margin or more at both corners. The output has a row for each class of
-endpoint and one for all; the classes go by the endpoint's and startpoint's names as in
-scripts/hold_buffer_classes.py, shortened. The script stops on a missing file, column or endpoint and on a
-figure that it can't read.
+Both files come from scripts/hold_repair_replay.tcl: every hold endpoint's slack at both corners, with the
+hold buffers on its worst fast-corner path. A buffer is new when no path before the repair holds it. It
+was asked for when some endpoint whose worst path after the repair holds it had less than the margin at
+either corner before; else every path that it lies on met the margin before the repair, as far as the
+worst paths show. Each new buffer takes the class of its endpoint with the least slack before, by the
+endpoint's and startpoint's names. The output has a row for each class and one for all. The script stops
+on a missing file, column or endpoint and on a figure that it can't read.
 """
 
 import argparse
@@ -38,8 +39,11 @@ def read(path):
     table = {}
     for number, row in enumerate(rows, start=2):
         try:
-            entry = (float(row["fast_slack_ps"]), float(row["slow_slack_ps"]), int(row["hold_buffers"]),
-                     row["startpoint"])
+            buffers = row["hold_buffers"]
+            if not buffers or any(not name.startswith("hold") for name in buffers.split(",")) and buffers != "-":
+                raise ValueError(buffers)
+            entry = (float(row["fast_slack_ps"]), float(row["slow_slack_ps"]),
+                     () if buffers == "-" else tuple(buffers.split(",")), row["startpoint"])
         except (TypeError, ValueError):
             raise ReplayError(f"{path}:{number}: a figure can't be read: {row}")
         if row["endpoint"] in table:
@@ -76,34 +80,43 @@ def main():
         missing = sorted(set(before) ^ set(after))
         if missing:
             raise ReplayError(f"{len(missing)} endpoints are in one file only, such as {missing[0]}")
-        classes = {}
-        for endpoint, (fast, slow, buffers, start) in before.items():
-            fast_after, slow_after, buffers_after, _ = after[endpoint]
-            row = classes.setdefault(kind(endpoint, start), [0, 0, 0, 0, 0, []])
-            row[0] += 1
-            below = min(fast, slow) < options.margin
-            row[1] += below
-            if buffers_after > buffers:
-                row[2] += 1
-                if not below:
-                    row[3] += 1
-                    row[4] += buffers_after - buffers
-                    row[5].append(fast)
     except ReplayError as error:
         print(f"cannot run: {error}", file=sys.stderr)
         return 2
-    total = [sum(row[i] for row in classes.values()) for i in range(5)] + [
-        [value for row in classes.values() for value in row[5]]]
+    old = {buffer for entry in before.values() for buffer in entry[2]}
+    reached = {}
+    for endpoint, (_, _, buffers, _) in after.items():
+        fast, slow, _, start = before[endpoint]
+        for buffer in buffers:
+            if buffer not in old:
+                reached.setdefault(buffer, []).append((min(fast, slow), fast, endpoint, start))
+    classes = {}
+    for buffer, endpoints in reached.items():
+        worst, fast, endpoint, start = min(endpoints)
+        row = classes.setdefault(kind(endpoint, start), [0, 0, []])
+        row[0] += 1
+        if worst >= options.margin:
+            row[1] += 1
+            row[2].append(fast)
+    below = {}
+    for endpoint, (fast, slow, _, start) in before.items():
+        if min(fast, slow) < options.margin:
+            name = kind(endpoint, start)
+            below[name] = below.get(name, 0) + 1
+    names = sorted(set(classes) | set(below))
+    total = [sum(classes.get(name, [0, 0, []])[i] for name in names) for i in range(2)] + [
+        [value for name in names for value in classes.get(name, [0, 0, []])[2]]]
     with open(options.output, "w", newline="") as stream:
         writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
-        writer.writerow(["class", "endpoints", "below_margin_before", "buffered", "buffered_met_before",
-                         "buffers_on_met", "met_before_fast_slack_min_ps", "met_before_fast_slack_max_ps"])
-        for name, row in sorted(classes.items()) + [("all", total)]:
-            low = f"{min(row[5]):.1f}" if row[5] else "-"
-            high = f"{max(row[5]):.1f}" if row[5] else "-"
-            writer.writerow([name] + row[:5] + [low, high])
-            print(f"{name:32s} {row[0]:6d} endpoints, {row[1]:5d} below {options.margin:g} ps before, "
-                  f"{row[2]:5d} buffered, {row[3]:5d} of them met before ({row[4]} buffers)")
+        writer.writerow(["class", "endpoints_below_margin_before", "new_buffers", "new_buffers_not_asked",
+                         "not_asked_fast_slack_min_ps", "not_asked_fast_slack_max_ps"])
+        for name, row, count in [(name, classes.get(name, [0, 0, []]), below.get(name, 0)) for name in names] + [
+                ("all", total, sum(below.values()))]:
+            low = f"{min(row[2]):.1f}" if row[2] else "-"
+            high = f"{max(row[2]):.1f}" if row[2] else "-"
+            writer.writerow([name, count, row[0], row[1], low, high])
+            print(f"{name:32s} {count:5d} endpoints below {options.margin:g} ps before; {row[0]:5d} new buffers, "
+                  f"{row[1]:5d} of them on paths that met it")
     return 0
 
 

@@ -1,21 +1,28 @@
 # A hook for a replay of the top's global-route step (make hold-repair-replay), given as the step's
 # PRE_GLOBAL_ROUTE_TCL. It wraps the flow's timing repair so that the hold slack of every endpoint is written
-# before the repair and after it, at both corners, with the number of hold buffers on the worst fast-corner
-# path. The repair itself runs unchanged, so the replay's database equals the layout's own (the step's log
-# prints its checksum).
+# before the repair and after it, at both corners, with the hold buffers on the worst fast-corner path. The
+# repair itself runs unchanged, so the replay's database equals the layout's own (the step's log prints its
+# checksum).
 #
 # REPLAY_DIR takes slack_before.tsv and slack_after.tsv. With REPLAY_SPLIT=1 the repair runs as two calls
 # instead, setup then hold, with slack_between.tsv written between them; that database is no longer the
 # layout's own, but it shows what the hold repair alone found and did.
 
+# Register data pins, the partitions' inputs and the output ports, each once: the register pins may hold
+# the partitions' inputs already.
 proc ::replay_endpoints {} {
-  set pins [all_registers -data_pins]
-  foreach pin [get_pins -quiet u_part_*/*] {
-    if { [get_property $pin direction] eq "input" && ![get_property $pin is_clock] } {
-      lappend pins $pin
+  set found [dict create]
+  foreach pin [concat [all_registers -data_pins] [get_pins -quiet u_part_*/*] [all_outputs]] {
+    if { [get_property $pin direction] ne "input" && [get_property $pin direction] ne "output" } {
+      continue
     }
+    if { [string match u_part_*/* [get_full_name $pin]] &&
+         ([get_property $pin direction] ne "input" || [get_property $pin is_clock]) } {
+      continue
+    }
+    dict set found [get_full_name $pin] $pin
   }
-  return [concat $pins [all_outputs]]
+  return [dict values $found]
 }
 
 proc ::replay_dump { tag } {
@@ -36,8 +43,10 @@ proc ::replay_dump { tag } {
         lappend buffers $buffer
       }
     }
-    puts $out [format "%s\t%.3f\t%.3f\t%d\t%s" [get_full_name $pin] [get_property $fast slack] \
-      [get_property $slow slack] [llength [lsort -unique $buffers]] [get_full_name [get_property $fast startpoint]]]
+    set buffers [lsort -unique $buffers]
+    puts $out [format "%s\t%.3f\t%.3f\t%s\t%s" [get_full_name $pin] [get_property $fast slack] \
+      [get_property $slow slack] [expr { [llength $buffers] ? [join $buffers ,] : "-" }] \
+      [get_full_name [get_property $fast startpoint]]]
     incr count
   }
   close $out

@@ -3,12 +3,17 @@
 # just before it runs: in a replay of run r4's step, 1,475 of the 1,874 endpoints that the hold repair
 # buffered had 11 ps or more at both corners, and the 119 read-return registers, whose paths hold no cell,
 # went from 10.8 to 47.2 ps to 62 to 67 ps (runs/t07_hold_repair_replay.rst). This step takes out each hold
-# buffer whose removal keeps every path through it at the margin or more at both corners, highest slack
-# first, and times the layout again after each removal. It adds nothing and touches no other cell.
+# buffer whose removal keeps every path through it at the margin or more at both corners (more on scan
+# shift paths), highest slack first, and times the layout again after each removal. It adds nothing and touches no other cell.
 if { [info exists ::env(HOLD_BUFFER_TRIM)] && $::env(HOLD_BUFFER_TRIM) == 1 } {
   # Slack that a removal must leave, in ps: the repair's margin and a guard for the wire that the merged
-  # net gains and the slew that the driver sees.
+  # net gains and the slew that the driver sees. Scan shift paths keep more. From global route to sign-off,
+  # hold slack into a scan input (SI) fell by up to 20.6 ps in run r4 and 21.7 ps in trial e1 of t07, nearly
+  # all on chain links from the spine's gated registers, while every other endpoint within 40 ps fell by
+  # 10.7 ps at most (runs/t07_hold_repair_replay.rst). A buffer whose fanout reaches a scan input keeps
+  # 24 ps: the worst of those falls and a guard of 2.3 ps.
   set trim_margin [expr { $::env(HOLD_SLACK_MARGIN) + 2.0 }]
+  set trim_scan_margin 24.0
 
   # Worst hold slack through a buffer at one corner, and the buffer's own delay on that path, in ps
   proc trim_path { buffer corner } {
@@ -66,6 +71,13 @@ if { [info exists ::env(HOLD_BUFFER_TRIM)] && $::env(HOLD_BUFFER_TRIM) == 1 } {
   foreach entry $ranked {
     set buffer [lindex $entry 0]
     set keep 0
+    set need $trim_margin
+    foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
+      if { [string match */SI [get_full_name $pin]] } {
+        set need $trim_scan_margin
+        break
+      }
+    }
     foreach corner {fast slow} {
       set found [trim_path $buffer $corner]
       if { $found eq "" } {
@@ -73,7 +85,7 @@ if { [info exists ::env(HOLD_BUFFER_TRIM)] && $::env(HOLD_BUFFER_TRIM) == 1 } {
         break
       }
       lassign $found slack delay
-      if { $slack - $delay < $trim_margin } {
+      if { $slack - $delay < $need } {
         set keep 1
         break
       }

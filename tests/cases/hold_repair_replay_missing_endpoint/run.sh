@@ -7,13 +7,14 @@ scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
 # READABLE
-# Three endpoints: a read-return register that met 11 ps and got three buffers, a scan input below 11 ps
-# that got one, and an output port left alone.
+# Three endpoints: a read-return register that met 11 ps and got three new buffers, a scan input below
+# 11 ps that got one, and an output port left alone.
 python3 "$repo/scripts/hold_repair_replay.py" --before "$case_dir/before.tsv" --after "$case_dir/after.tsv" \
   --margin 11 --output "$scratch/good.tsv" > "$scratch/good.log"
 cat "$scratch/good.log"
-grep -q "^all	3	1	2	1	3	30.0	30.0$" "$scratch/good.tsv"
-grep -q "^from a partition (read return)	1	0	1	1	3	30.0	30.0$" "$scratch/good.tsv"
+grep -q "^all	1	4	3	30.0	30.0$" "$scratch/good.tsv"
+grep -q "^from a partition (read return)	0	3	3	30.0	30.0$" "$scratch/good.tsv"
+grep -q "^scan and test	1	1	0	-	-$" "$scratch/good.tsv"
 
 # MISSING ENDPOINT
 # An after file without the output port stops the table.
