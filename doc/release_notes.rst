@@ -10,8 +10,10 @@ hold margins of release 1.1 cost, and removes the error of the partition's
 timing views at its cause. Its commit is 60da5fd, the one that adds this
 section, and run r4 rebuilt it from a clean checkout of b3990b0, whose later
 commits change documents and records only. The top's release run and the
-clock notes' tables of run r4 were recorded after 60da5fd, by commits that
-change no input of the layout or of sign-off. It is rebuilt as the section
+clock notes' tables of run r4 were recorded after 60da5fd. Later commits also
+add a hold buffer trim to the top's flow (run t07), off by default: with it
+off, the top's global-route database is the same file as run r4's (the
+replay of run t07 checks its checksum). Release 1.2 is rebuilt as the section
 Rebuilding a release says, at 60da5fd.
 
 Changes

@@ -69,7 +69,10 @@ export PARTITION_CLOCK_INSERTION ?= $(shell sed -n 's/.*SS: mean register clock 
 # Hold is repaired with 11 ps in hand, the drift of hold slack from global route to sign-off. The worst hold
 # slack fell 6.6 ps in run r3, 6.1 ps in r2 and 10.2 ps in trial e2 of t05, and 99% of the top's endpoints
 # within 40 ps of hold lost at most 7.9, 7.4 and 10.5 ps (run t06). The captures inside the partitions take
-# a margin of their own in the layout constraints.
+# a margin of their own in the layout constraints. The tail is on scan shift paths: in run r4 the links
+# from the spine's gated registers into a scan input lost up to 20.6 ps, and every other endpoint within
+# 40 ps at most 10.7 ps (run t07). The repair's surplus held those links at +6.5 ps or more at sign-off;
+# they have no margin of their own here.
 export HOLD_SLACK_MARGIN      = 11
 # Trial t07: after global route, take out the hold buffers that the repair gave to paths which keep the
 # margin without them (post_global_route.tcl). Off in release 1.2.

@@ -1,10 +1,11 @@
 # HOLD BUFFER TRIM (trial t07; off unless HOLD_BUFFER_TRIM is 1)
-# At global route the flow's hold repair gives buffers to many endpoints that meet its margin at both corners
-# just before it runs: in a replay of run r4's step, 1,475 of the 1,874 endpoints that the hold repair
-# buffered had 11 ps or more at both corners, and the 119 read-return registers, whose paths hold no cell,
-# went from 10.8 to 47.2 ps to 62 to 67 ps (runs/t07_hold_repair_replay.rst). This step takes out each hold
-# buffer whose removal keeps every path through it at the margin or more at both corners (more on scan
-# shift paths), highest slack first, and times the layout again after each removal. It adds nothing and touches no other cell.
+# At global route the flow's hold repair gives buffers to many paths that meet its margin at both corners
+# just before it runs: in a replay of run r4's step (make hold-repair-replay), 1,605 of the 2,379 buffers
+# that it added lie only on such paths, and the 117 read-return registers that it buffered, whose paths
+# hold no cell, went from 10.8 to 47.2 ps to 61.7 to 67.8 ps (runs/t07_hold_repair_replay.rst). This step
+# takes out each hold buffer whose removal keeps every path through it at the margin or more at both
+# corners (more on scan shift paths), highest slack first, and times the layout again after each removal.
+# It adds nothing and touches no other cell.
 if { [info exists ::env(HOLD_BUFFER_TRIM)] && $::env(HOLD_BUFFER_TRIM) == 1 } {
   # Slack that a removal must leave, in ps: the repair's margin and a guard for the wire that the merged
   # net gains and the slew that the driver sees. Scan shift paths keep more. From global route to sign-off,

@@ -75,9 +75,16 @@ Open, each with its row in `signoff/pending`:
 
 Also open, without a pending row:
 
-- 873 of release 1.1's hold buffers (read return and the lanes out of the last copy of each row) sat on
-  paths with 74 ps or more of hold slack in the layout's own view. Why the repair added them was not found
-  (`runs/t06_hold_area_power.rst`); whether the rebuilt top still has such buffers was not read.
+- The layout's hold repair at global route buffers paths that already meet its margin. A replay of run r4's
+  step (`make hold-repair-replay`, same database as r4) finds 1,605 of its 2,379 new hold buffers on paths
+  that met 11 ps at both corners just before it ran, among them all 271 on the read return, whose paths
+  hold no cell (`runs/t07_hold_repair_replay.rst`). Why the repair does this was not found. A trim after
+  global route (`HOLD_BUFFER_TRIM=1`, trial t07 e2) removes 1,297 of r4's 3,885 hold buffers with
+  sign-off's setup at +51.2 ps and hold at +7.5 ps and 103.0 um2 less cell area; it is off in this release,
+  since turning it on needs a whole sign-off and a release record.
+- Hold slack into scan inputs falls by up to 20.6 ps from global route to sign-off (run r4), against 10.7 ps
+  for every other endpoint within 40 ps and the layout's 11 ps margin. In r4 the repair's surplus covers
+  these links (worst +6.5 ps at sign-off); they have no margin of their own (`runs/t07_hold_repair_replay.rst`).
 - The arrival target L moved with the partition's shorter tree (506.2, 382.8 and 313.6 ps at SS, TT and FF
   against 535.5, 406.2 and 333.1 ps), an interface change given in the integration and release notes.
 
@@ -101,7 +108,8 @@ Other targets: `make synth`, `make equivalence`, `make layout-pbuf_partition`, `
 `make signoff` (both levels from the committed files to GDS, the sign-off command on each, then the
 project's own scripts), `make handoff` (the hand-off views of both levels, after `make signoff`),
 `make -k signoff-scripts` with `make scripts-summary`, `make view-timing-check`, `make scan-sim`, `make xcheck`, `make pictures`,
-`make bump-map` and `make ir-maps RUN=NAME`. The build folder is `build/`.
+`make bump-map`, `make ir-maps RUN=NAME`, `make clock-notes-tables` and `make hold-repair-replay`. The build
+folder is `build/`.
 
 ## Tools
 
