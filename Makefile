@@ -117,25 +117,32 @@ ir-maps:
 	    --partition-sources signoff/pbuf_partition.sources.toml --liberty $(IR_LIBERTY) --run $(RUN) --output doc/images
 
 # HOLD REPAIR REPLAY
-# The top's global-route step again, from its tree-stage database, with scripts/hold_repair_replay.tcl wrapped
+# A level's global-route step again, from its tree-stage database, with scripts/hold_repair_replay.tcl wrapped
 # round the step's timing repair: the hold slack of every endpoint before and after the repair, and what the
-# repair gave to endpoints that met its margin before it ran (runs/t07_hold_repair_replay.rst). REPLAY_SPLIT=1
-# runs the repair as a setup call and a hold call, with the slack between them.
-REPLAY = $(BUILD)/scripts/hold_repair_replay
+# repair gave to endpoints that met its margin before it ran (runs/t07_hold_repair_replay.rst). REPLAY_LEVEL
+# picks the level (the top by default), and REPLAY_SPLIT=1 runs the repair as a setup call and a hold call,
+# with the slack between them. It reads the layout that the build holds and lays nothing out again, so it
+# needs only the tree-stage files.
+REPLAY_LEVEL ?= moab_pbuf
 REPLAY_SPLIT ?= 0
+REPLAY = $(BUILD)/scripts/hold_repair_replay/$(REPLAY_LEVEL)
+REPLAY_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *\([0-9.]*\).*/\1/p' flow/$(REPLAY_LEVEL)/config.mk)
 .PHONY: hold-repair-replay
-# It reads the layout that the build holds and lays nothing out again, so it needs only the tree-stage files.
-hold-repair-replay: $(call layout_results,moab_pbuf)/4_cts.odb
-	rm -rf $(REPLAY) && mkdir -p $(REPLAY)/moab_pbuf/results/asap7/moab_pbuf/base
-	cp -r $(BUILD)/moab_pbuf/objects $(REPLAY)/moab_pbuf/
-	cp $(addprefix $(call layout_results,moab_pbuf)/,4_cts.odb 4_cts.sdc clock_period.txt) \
-	    $(REPLAY)/moab_pbuf/results/asap7/moab_pbuf/base/
-	REPLAY_DIR=$(abspath $(REPLAY)) REPLAY_SPLIT=$(REPLAY_SPLIT) $(call layout_flow,moab_pbuf) \
-	    WORK_HOME=$(abspath $(REPLAY))/moab_pbuf PRE_GLOBAL_ROUTE_TCL=$(abspath scripts/hold_repair_replay.tcl) \
+hold-repair-replay: $(call layout_results,$(REPLAY_LEVEL))/4_cts.odb
+	$(if $(REPLAY_MARGIN),,$(error flow/$(REPLAY_LEVEL)/config.mk sets no HOLD_SLACK_MARGIN))
+	rm -rf $(REPLAY) && mkdir -p $(REPLAY)/$(REPLAY_LEVEL)/results/asap7/$(REPLAY_LEVEL)/base
+	cp -r $(BUILD)/$(REPLAY_LEVEL)/objects $(REPLAY)/$(REPLAY_LEVEL)/
+	cp $(addprefix $(call layout_results,$(REPLAY_LEVEL))/,4_cts.odb 4_cts.sdc clock_period.txt) \
+	    $(REPLAY)/$(REPLAY_LEVEL)/results/asap7/$(REPLAY_LEVEL)/base/
+	REPLAY_DIR=$(abspath $(REPLAY)) REPLAY_SPLIT=$(REPLAY_SPLIT) \
+	    REPLAY_PRE_HOOK=$(wildcard $(abspath flow/$(REPLAY_LEVEL)/pre_global_route.tcl)) \
+	    $(call layout_flow,$(REPLAY_LEVEL)) WORK_HOME=$(abspath $(REPLAY))/$(REPLAY_LEVEL) \
+	    PRE_GLOBAL_ROUTE_TCL=$(abspath scripts/hold_repair_replay.tcl) \
 	    do-5_1_grt > $(REPLAY)/replay.log 2>&1 || { tail -n 20 $(REPLAY)/replay.log; exit 1; }
 	@tail -n 1 $(REPLAY)/replay.log
-	$(PYTHON) scripts/hold_repair_replay.py --before $(REPLAY)/slack_$(if $(filter 1,$(REPLAY_SPLIT)),between,before).tsv \
-	    --after $(REPLAY)/slack_after.tsv --margin 11 --output $(REPLAY)/replay.tsv
+	$(PYTHON) scripts/hold_repair_replay.py --level $(REPLAY_LEVEL) \
+	    --before $(REPLAY)/slack_$(if $(filter 1,$(REPLAY_SPLIT)),between,before).tsv \
+	    --after $(REPLAY)/slack_after.tsv --margin $(REPLAY_MARGIN) --output $(REPLAY)/replay.tsv
 
 # PARTITION IR SOURCES
 # The points where the top's M7 straps cross the partition's M6 straps, written into the sign-off

@@ -72,6 +72,44 @@ the slack between them (that database is no longer r4's). The hold call then fou
 11 ps just before it ran: read return 272 of 272, output ports 146 of 146, spine 725 of 994, scan and test
 524 of 917.
 
+The partition's step does the same. ``make hold-repair-replay REPLAY_LEVEL=pbuf_partition``, in a clone with
+copies of r4's partition files, gave the same database as r4's partition (``f9ea1fcf...``). Before its
+repair 346 endpoints had less than the partition's 10 ps margin at either corner, as the repair's log
+reports, and 441 of the 808 buffers that it added reach only endpoints that met 10 ps:
+
+.. list-table:: New hold buffers of r4's partition at global route
+   :header-rows: 1
+
+   * - Class
+     - Endpoints below 10 ps before
+     - New buffers
+     - Not asked for
+     - Their endpoints' slack before
+   * - SRAM inputs
+     - 0
+     - 130
+     - 130
+     - 10.2 to 23.3
+   * - from input ports
+     - 320
+     - 601
+     - 258
+     - 10.1 to 23.5
+   * - scan and test
+     - 26
+     - 77
+     - 53
+     - 10.0 to 29.4
+   * - all
+     - 346
+     - 808
+     - 441
+     - 10.0 to 29.4
+
+The partition holds 2,336 hold buffers in all (669 from the tree stage, 808 from global route and 859 from
+the repair after detailed routing), so 18,688 in its eight copies against the top's 3,885. Its other two
+repairs were not replayed, and no trim was tried on the partition.
+
 The read return shows it plainly. Each of its 117 buffered registers takes its data straight from a
 partition pin, with no cell between. Before the repair they had 10.8 to 47.2 ps at the fast corner and
 58.8 ps or more at the slow one; after it, with two to four buffers each, 61.7 to 67.8 ps. In the
@@ -180,6 +218,9 @@ Left open
   project's scripts and a release record. Trial e2 was judged only on timing, electrical rules and placement,
   and its power was not measured.
 - The cause inside the repair was not found. The replay shows what it did, not why.
+- The partition's repairs add 2,336 hold buffers to each copy, and its global-route repair gives 441 of its
+  808 to paths that met the margin. A trim there would count eight times, but it needs the partition's own
+  fall of slack to sign-off, which was not measured by kind of endpoint.
 - On the worst scan link of e1 the fall comes from its launch clock, which passes a clock gate and which the
   global-route estimate reads 65 ps later than extraction, against 51 ps for its capture clock. The layout
   gives those links no margin of their own; in r4 the repair's surplus covered them.
@@ -189,6 +230,7 @@ Commands
 
 .. code-block:: sh
 
-   make hold-repair-replay                  # the replay of the build's global-route step
+   make hold-repair-replay                  # the replay of the build's global-route step (top)
+   make hold-repair-replay REPLAY_LEVEL=pbuf_partition
    make hold-repair-replay REPLAY_SPLIT=1   # setup and hold repair apart
    make layout-moab_pbuf HOLD_BUFFER_TRIM=1 # a top layout with the trim

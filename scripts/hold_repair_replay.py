@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """What the global-route hold repair gave to paths that met its margin before it ran.
 
-    scripts/hold_repair_replay.py --before slack_before.tsv --after slack_after.tsv --margin 11 \
-        --output replay.tsv
+    scripts/hold_repair_replay.py [--level LEVEL] --before slack_before.tsv --after slack_after.tsv \
+        --margin 11 --output replay.tsv
 
 Both files come from scripts/hold_repair_replay.tcl: every hold endpoint's slack at both corners, with the
 hold buffers on its worst fast-corner path. A buffer is new when no path before the repair holds it. It
 was asked for when some endpoint whose worst path after the repair holds it had less than the margin at
 either corner before; else every path that it lies on met the margin before the repair, as far as the
 worst paths show. Each new buffer takes the class of its endpoint with the least slack before, by the
-endpoint's and startpoint's names. The output has a row for each class and one for all. The script stops
-on a missing file, column or endpoint and on a figure that it can't read.
+endpoint's and startpoint's names and the level (moab_pbuf, the default, or pbuf_partition). The output
+has a row for each class and one for all. The script stops on a missing file, column or endpoint and on a
+figure that it can't read.
 """
 
 import argparse
@@ -68,8 +69,26 @@ def kind(endpoint, startpoint):
     return "spine"
 
 
+def partition_kind(endpoint, startpoint):
+    pin = endpoint.rsplit("/", 1)[-1] if "/" in endpoint else ""
+    if pin in ("SI", "SE") or "scan" in endpoint or "scan" in startpoint or "test" in startpoint \
+            or "mbist" in endpoint or "mbist" in startpoint:
+        return "scan and test"
+    if ".u_macro/" in endpoint:
+        return "SRAM inputs"
+    if "/" not in endpoint:
+        return "output ports"
+    if "/" not in startpoint:
+        return "from input ports"
+    return "between registers"
+
+
+KINDS = {"moab_pbuf": kind, "pbuf_partition": partition_kind}
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(KINDS), default="moab_pbuf")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--margin", type=float, required=True)
@@ -93,7 +112,7 @@ def main():
     classes = {}
     for buffer, endpoints in reached.items():
         worst, fast, endpoint, start = min(endpoints)
-        row = classes.setdefault(kind(endpoint, start), [0, 0, []])
+        row = classes.setdefault(KINDS[options.level](endpoint, start), [0, 0, []])
         row[0] += 1
         if worst >= options.margin:
             row[1] += 1
@@ -101,7 +120,7 @@ def main():
     below = {}
     for endpoint, (fast, slow, _, start) in before.items():
         if min(fast, slow) < options.margin:
-            name = kind(endpoint, start)
+            name = KINDS[options.level](endpoint, start)
             below[name] = below.get(name, 0) + 1
     names = sorted(set(classes) | set(below))
     total = [sum(classes.get(name, [0, 0, []])[i] for name in names) for i in range(2)] + [

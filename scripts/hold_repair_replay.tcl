@@ -8,6 +8,11 @@
 # instead, setup then hold, with slack_between.tsv written between them; that database is no longer the
 # layout's own, but it shows what the hold repair alone found and did.
 
+# The level's own hook of the step, if it has one, runs first.
+if { [info exists ::env(REPLAY_PRE_HOOK)] && $::env(REPLAY_PRE_HOOK) ne "" } {
+  source $::env(REPLAY_PRE_HOOK)
+}
+
 # Register data pins, the partitions' inputs and the output ports, each once: the register pins may hold
 # the partitions' inputs already.
 proc ::replay_endpoints {} {
