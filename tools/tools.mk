@@ -126,6 +126,9 @@ $(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
 	    done; [ $$number -gt 0 ] && exit $$failed; echo "no bench runs"; exit 1; }
 	touch $@
 
+# A hook that turns off the hold repair's padding of endpoints that meet the margin (tools/README.rst)
+REPAIR_NO_PADDING = $(abspath tools/repair_timing_no_padding.tcl)
+
 # LAYOUT
 # OpenROAD-flow-scripts with the router in place of openroad, from the synthesized netlist. It is called only
 # when the netlist, the flow settings or the constraints change, and then it redoes every stage.
