@@ -121,10 +121,12 @@ ir-maps:
 # round the step's timing repair: the hold slack of every endpoint before and after the repair, and what the
 # repair gave to endpoints that met its margin before it ran (runs/t07_hold_repair_replay.rst). REPLAY_LEVEL
 # picks the level (the top by default), and REPLAY_SPLIT=1 runs the repair as a setup call and a hold call,
-# with the slack between them. It reads the layout that the build holds and lays nothing out again, so it
+# with the slack between them. REPLAY_PADDING=0 turns off the repair's padding of endpoints that meet the
+# margin (tools/README.rst). It reads the layout that the build holds and lays nothing out again, so it
 # needs only the tree-stage files.
 REPLAY_LEVEL ?= moab_pbuf
 REPLAY_SPLIT ?= 0
+REPLAY_PADDING ?= 1
 REPLAY = $(BUILD)/scripts/hold_repair_replay/$(REPLAY_LEVEL)
 REPLAY_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *\([0-9.]*\).*/\1/p' flow/$(REPLAY_LEVEL)/config.mk)
 .PHONY: hold-repair-replay
@@ -135,6 +137,7 @@ hold-repair-replay: $(call layout_results,$(REPLAY_LEVEL))/4_cts.odb
 	cp $(addprefix $(call layout_results,$(REPLAY_LEVEL))/,4_cts.odb 4_cts.sdc clock_period.txt) \
 	    $(REPLAY)/$(REPLAY_LEVEL)/results/asap7/$(REPLAY_LEVEL)/base/
 	REPLAY_DIR=$(abspath $(REPLAY)) REPLAY_SPLIT=$(REPLAY_SPLIT) \
+	    REPLAY_WRAP=$(if $(filter 0,$(REPLAY_PADDING)),$(REPAIR_NO_PADDING)) \
 	    REPLAY_PRE_HOOK=$(wildcard $(abspath flow/$(REPLAY_LEVEL)/pre_global_route.tcl)) \
 	    $(call layout_flow,$(REPLAY_LEVEL)) WORK_HOME=$(abspath $(REPLAY))/$(REPLAY_LEVEL) \
 	    PRE_GLOBAL_ROUTE_TCL=$(abspath scripts/hold_repair_replay.tcl) \

@@ -114,8 +114,48 @@ The read return shows it plainly. Each of its 117 buffered registers takes its d
 partition pin, with no cell between. Before the repair they had 10.8 to 47.2 ps at the fast corner and
 58.8 ps or more at the slow one; after it, with two to four buffers each, 61.7 to 67.8 ps. In the
 repair's log the worst slack stays at 7.378 ps (``u_reg_port.request_addr[9]``, ``SE``) from its 9th
-pass to its 27th, with no endpoint below zero, while its buffers rise from 983 to 2,382. The repair is the
-router's own; why it buffers these paths was not found, only that it does.
+pass to its 27th, with no endpoint below zero, while its buffers rise from 983 to 2,382.
+
+Why: by default the router's hold repair keeps slack in hand at endpoints that already meet the hold
+margin, as its own documentation of the command says, and it has an option that keeps none there
+(``tools/README.rst`` names it). ``make hold-repair-replay REPLAY_PADDING=0`` replays the step with that
+option added to every call of the flow's repair (``tools/repair_timing_no_padding.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route step of r4
+     - Endpoints below the margin before
+     - New hold buffers
+     - On paths that met the margin
+     - Worst hold after (repair's log)
+   * - top, as laid out
+     - 507
+     - 2,382
+     - 1,605 of 2,379
+     - 11.06
+   * - top, no padding
+     - 507
+     - 485
+     - 9 of 485
+     - 11.03
+   * - partition, as laid out
+     - 346
+     - 808
+     - 441 of 808
+     - 12.44
+   * - partition, no padding
+     - 346
+     - 308
+     - 2 of 308
+     - 10.00
+
+Without the padding the repair brings every endpoint to the margin and no further. That was not taken to
+a layout here: the scan links, which fall by up to 21.7 ps to sign-off (below), would then sit at 11 ps at
+global route and miss hold at sign-off unless they get a margin of their own. The layout's constraints
+set hold uncertainty on clocks and clock pins, which would reach every path into those registers, not their
+scan inputs alone. The trim below keeps the padding and takes out what no path
+needs, with more kept on the scan links.
 
 Fall of hold slack from global route to sign-off
 ------------------------------------------------
@@ -217,7 +257,8 @@ Left open
 - The trim is off by default. Turning it on changes the released layout, and needs a whole sign-off, the
   project's scripts and a release record. Trial e2 was judged only on timing, electrical rules and placement,
   and its power was not measured.
-- The cause inside the repair was not found. The replay shows what it did, not why.
+- Turning the padding off is the cause's own cure, but it needs a margin for the scan links that the
+  layout's constraints can't express; it was replayed at global route only.
 - The partition's repairs add 2,336 hold buffers to each copy, and its global-route repair gives 441 of its
   808 to paths that met the margin. A trim there would count eight times, but it needs the partition's own
   fall of slack to sign-off, which was not measured by kind of endpoint.
@@ -232,5 +273,6 @@ Commands
 
    make hold-repair-replay                  # the replay of the build's global-route step (top)
    make hold-repair-replay REPLAY_LEVEL=pbuf_partition
+   make hold-repair-replay REPLAY_PADDING=0 # the repair without its padding
    make hold-repair-replay REPLAY_SPLIT=1   # setup and hold repair apart
    make layout-moab_pbuf HOLD_BUFFER_TRIM=1 # a top layout with the trim

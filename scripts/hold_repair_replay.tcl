@@ -61,6 +61,12 @@ proc ::replay_dump { tag } {
   utl::info FLW 990 "replay: $count endpoints in $file"
 }
 
+# REPLAY_WRAP names a hook that changes the repair itself (make hold-repair-replay REPLAY_PADDING=0); it wraps
+# the flow's helper before this script does.
+if { [info exists ::env(REPLAY_WRAP)] && $::env(REPLAY_WRAP) ne "" } {
+  source $::env(REPLAY_WRAP)
+}
+
 if { [info commands ::replay_repair_timing_helper] eq "" } {
   rename ::repair_timing_helper ::replay_repair_timing_helper
   proc ::repair_timing_helper { args } {

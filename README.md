@@ -79,7 +79,9 @@ Also open, without a pending row:
   step (`make hold-repair-replay`, same database as r4) finds 1,605 of its 2,379 new hold buffers on paths
   that met 11 ps at both corners just before it ran, among them all 271 on the read return, whose paths
   hold no cell (`runs/t07_hold_repair_replay.rst`). The partition's step gives 441 of its 808 new hold
-  buffers to such paths, in each of the eight copies. Why the repair does this was not found. A trim after
+  buffers to such paths, in each of the eight copies. The cause is the router's hold repair, which by
+  default keeps slack in hand where the margin is already met; without that padding the replays add 485
+  and 308 buffers instead of 2,382 and 808 (`tools/README.rst`). A trim after
   global route (`HOLD_BUFFER_TRIM=1`, trial t07 e2) removes 1,297 of r4's 3,885 hold buffers with
   sign-off's setup at +51.2 ps and hold at +7.5 ps and 103.0 um2 less cell area; it is off in this release,
   since turning it on needs a whole sign-off and a release record.
