@@ -251,6 +251,15 @@ buffer's fanout reaches a scan input, and 13 ps elsewhere. It removes a third of
 the block 103.0 um2 less cell area (20,588.4 against 20,691.4 um2), and meets hold at sign-off with 1.0 ps
 more than r4.
 
+The partition
+-------------
+
+One trial, e4, ran the partition's layout with the same trim (its margin 10 ps, 24 ps kept on scan links),
+in a clone with a copy of r4's synthesis. The trim removed 245 of the 1,477 hold buffers present at global
+route; the partition's own repair after detailed routing, which works to 16 ps, then inserted 1,091 where
+it had inserted 859 in r4, and the layout ends with 2,334 hold buffers against r4's 2,336. A trim at global
+route gains nothing there while the routed repair sets the count; the partition was not judged further.
+
 Left open
 ---------
 
