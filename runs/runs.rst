@@ -178,11 +178,12 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - moab_pbuf
      - replay of r4's global-route step (same database): 1,605 of its 2,379 new hold buffers reach only
        endpoints that met 11 ps before the repair; trim trials e1 and e2 to GDS, judged with sign-off's slack,
-       electrical and placement; e2 (24 ps kept on scan links) removes 1,297 of 3,885 hold buffers; not released
+       electrical and placement; e2 (24 ps kept on scan links) removes 1,297 of 3,885 hold buffers, and its
+       whole sign-off is open on the drc tool row alone (record aside); not released
      - +51.2 (sign-off, e2)
      - 0
      - +7.5 (sign-off, e2); e1 -2.1
      - n/a
-     - not run
+     - 8,503 M4.W.3 markers on SRAM pins (e2)
      - 4,596.3 (top, e2)
      - :doc:`t07_hold_repair_replay`

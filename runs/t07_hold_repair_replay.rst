@@ -243,6 +243,20 @@ commit 306964a, and were judged by ``signoff run --only slack,electrical,placeme
      - +48.3 / +6.5
      - not run
      - +51.3 / +7.5
+   * - power at the workload (mW)
+     - 588.65
+     - not run
+     - 588.27
+   * - whole sign-off
+     - OPEN on drc (tool row)
+     - not run
+     - drc open on the tool row, record fails on cell area
+
+Trial e2 then had a whole ``signoff run`` (not a release run, no record; 107 minutes with ``-j 10``, r4's
+partition sign-off copied in for the levels check). It passed 28 checks. drc is open on the listed 'tool:'
+row alone: 8,503 markers of M4.W.3, every one on an SRAM pin inside a partition copy (``make
+nested-pin-markers`` on that run). ``record`` fails on the cell area alone, since the committed record holds
+r4's 4,699.3 um2. Its power is 588.27 mW against r4's 588.65 mW, the same workload.
 
 Trial e1 kept 13 ps (the margin and 2 ps for the merged net's wire) on every path, and missed hold at
 sign-off on two chain links from ``u_spine_2.wcmd_data``, by 2.1 and 1.1 ps: the first held 17.0 ps at
@@ -263,9 +277,10 @@ route gains nothing there while the routed repair sets the count; the partition 
 Left open
 ---------
 
-- The trim is off by default. Turning it on changes the released layout, and needs a whole sign-off, the
-  project's scripts and a release record. Trial e2 was judged only on timing, electrical rules and placement,
-  and its power was not measured.
+- The trim is off by default. Turning it on changes the released layout, and needs a whole sign-off from a
+  clean checkout with ``--record``, the project's scripts, both release runs and a release record. Trial
+  e2's whole sign-off shows no other check in the way, but the view timing check, the clock arrival
+  target, IR, scan simulation and the hand-off were not run on it.
 - Turning the padding off is the cause's own cure, but it needs a margin for the scan links that the
   layout's constraints can't express; it was replayed at global route only.
 - The partition's repairs add 2,336 hold buffers to each copy, and its global-route repair gives 441 of its

@@ -83,8 +83,9 @@ Also open, without a pending row:
   default keeps slack in hand where the margin is already met; without that padding the replays add 485
   and 308 buffers instead of 2,382 and 808 (`tools/README.rst`). A trim after global route
   (`HOLD_BUFFER_TRIM=1`, trial t07 e2) removes 1,297 of r4's 3,885 hold buffers with sign-off's setup at
-  +51.2 ps and hold at +7.5 ps and 103.0 um2 less cell area; it is off in this release, since turning it on
-  needs a whole sign-off and a release record.
+  +51.2 ps and hold at +7.5 ps, 103.0 um2 less cell area and 0.38 mW less power; its whole sign-off (not a
+  release run) is open on the drc tool row alone, besides the record, which holds r4's area. The trim is off
+  in this release, since turning it on needs a clean rebuild, both release runs and a release record.
 - Hold slack into scan inputs falls by up to 20.6 ps from global route to sign-off (run r4), against 10.7 ps
   for every other endpoint within 40 ps and the layout's 11 ps margin. In r4 the repair's surplus covers
   these links (worst +6.5 ps at sign-off); they have no margin of their own (`runs/t07_hold_repair_replay.rst`).
