@@ -126,7 +126,8 @@ $(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
 	    done; [ $$number -gt 0 ] && exit $$failed; echo "no bench runs"; exit 1; }
 	touch $@
 
-# A hook that turns off the hold repair's padding of endpoints that meet the margin (tools/README.rst)
+# A hook that turns off the hold repair's padding of endpoints that meet the margin (tools/README.rst). The
+# layout flow's hooks source it where the level's HOLD_REPAIR_PADDING is 0.
 REPAIR_NO_PADDING = $(abspath tools/repair_timing_no_padding.tcl)
 
 # LAYOUT
@@ -137,7 +138,7 @@ LAYOUT_TARGET ?= finish
 LAYOUT_THREADS ?= 6
 layout_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
     WORK_HOME=$(abspath $(BUILD)/$(1)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(LAYOUT_THREADS) \
-    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v)
+    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v) HOLD_REPAIR_NO_PADDING_TCL=$(REPAIR_NO_PADDING)
 
 layout: layout-pbuf_partition layout-moab_pbuf
 layout-%: $(BUILD)/%/layout.done ;
@@ -148,7 +149,7 @@ LAYOUT_INPUTS_moab_pbuf = $(wildcard $(BUILD)/pbuf_partition/views/*)
 
 $(BUILD)/%/layout.inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
 	$(call stamp,$@,$(LAYPNR),layout $* $(LAYOUT_TARGET),$(BUILD)/synth/$*/synth.v \
-	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl \
+	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl $(REPAIR_NO_PADDING) \
 	    $(LAYOUT_INPUTS_$*))
 
 $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
