@@ -149,7 +149,7 @@ LAYOUT_INPUTS_moab_pbuf = $(wildcard $(BUILD)/pbuf_partition/views/*)
 
 $(BUILD)/%/layout.inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
 	$(call stamp,$@,$(LAYPNR),layout $* $(LAYOUT_TARGET),$(BUILD)/synth/$*/synth.v \
-	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl $(REPAIR_NO_PADDING) \
+	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl tools/repair_timing_no_padding.tcl \
 	    $(LAYOUT_INPUTS_$*))
 
 $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
