@@ -2,6 +2,11 @@
 # budgets count from the mean arrival at the clock's registers, and that mean is taken as L.
 set window_ps 30.0
 
+# Each copy's clk pin within 15 ps of its target, and a lane's capturing copy at most 12 ps behind the launching
+# one, which the partition's lane budget allows for (runs r4 and t07 reached 13.0 and 11.7 ps)
+set pin_bound_ps 15.0
+set pair_bound_ps 12.0
+
 proc picoseconds { value } {
   return [expr { [sta::time_ui_sta $value] * 1e12 }]
 }
@@ -128,6 +133,7 @@ if {[catch {
   # The top's tree must reach each copy's clk pin at L less the partition's own insertion delay, measured
   # here from the pin to the copy's port registers. The pin's arrival is taken at the first cell inside it.
   set pin_rows {}
+  set pin_arrivals [dict create]
   set target [dict get $targets clk]
   foreach copy $copies {
     set loads {}
@@ -151,8 +157,50 @@ if {[catch {
     puts [format "%-4s  %-16s clk pin %7.1f ps  partition insertion %7.1f ps  pin target %7.1f ps  off by %+6.1f ps" \
       [expr { abs($offset) <= $window_ps ? "pass" : "FAIL" }] $copy $pin_arrival $insertion \
       [expr { $target - $insertion }] $offset]
-    lappend pin_rows [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%g\t%s" $mode $corner $copy $pin_arrival $insertion \
-      [expr { $target - $insertion }] $offset $window_ps [expr { abs($offset) <= $window_ps ? "pass" : "fail" }]]
+    set bound_met [expr { abs($offset) <= $pin_bound_ps }]
+    if {!$bound_met} {
+      incr missed
+    }
+    puts [format "%-4s  %-16s pin bound  off by %+6.1f ps  within %g ps" [expr { $bound_met ? "pass" : "FAIL" }] $copy \
+      $offset $pin_bound_ps]
+    lappend pin_rows [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%+.1f\t%g\t%s\t%g\t%s" $mode $corner $copy $pin_arrival \
+      $insertion [expr { $target - $insertion }] $offset $window_ps [expr { abs($offset) <= $window_ps ? "pass" : "fail" }] \
+      $pin_bound_ps [expr { $bound_met ? "pass" : "fail" }]]
+    dict set pin_arrivals $copy $pin_arrival
+  }
+
+  # LANES
+  # A lane is a top net that joins one copy's output straight to another copy's input. Its hold is budgeted
+  # inside the partition, and a capturing copy clocked later than the launching one uses up that budget. The
+  # bound is one-sided because an early capture costs only setup, of which the lane keeps 130 ps spare.
+  set lanes [dict create]
+  foreach copy $copies {
+    foreach pin [get_pins $copy/* -filter "direction == output"] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          if {[regexp {^(u_part_\d+)/[^/]+$} [get_full_name $load] -> other] && $other ne $copy} {
+            dict incr lanes [list $copy $other]
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $lanes]} {
+    error "no copy drives another copy's input straight"
+  }
+  set pair_rows {}
+  foreach pair [lsort -dictionary [dict keys $lanes]] {
+    lassign $pair upstream downstream
+    set difference [expr { [dict get $pin_arrivals $downstream] - [dict get $pin_arrivals $upstream] }]
+    set bound_met [expr { $difference <= $pair_bound_ps }]
+    if {!$bound_met} {
+      incr missed
+    }
+    puts [format "%-4s  %-16s %4d lanes from %-9s clk pin later by %+6.1f ps  at most %g ps" \
+      [expr { $bound_met ? "pass" : "FAIL" }] $downstream [dict get $lanes $pair] $upstream $difference $pair_bound_ps]
+    lappend pair_rows [format "%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f\t%+.1f\t%g\t%s" $mode $corner $upstream $downstream \
+      [dict get $lanes $pair] [dict get $pin_arrivals $upstream] [dict get $pin_arrivals $downstream] $difference \
+      $pair_bound_ps [expr { $bound_met ? "pass" : "fail" }]]
   }
 
   # REPORTS
@@ -161,8 +209,12 @@ if {[catch {
   puts $figures [join $rows \n]
   close $figures
   set figures [open $work/partition_clock_pins.tsv w]
-  puts $figures "mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict"
+  puts $figures "mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict\tbound_ps\tbound_verdict"
   puts $figures [join $pin_rows \n]
+  close $figures
+  set figures [open $work/partition_clock_pairs.tsv w]
+  puts $figures "mode\tcorner\tupstream\tdownstream\tlanes\tupstream_pin_ps\tdownstream_pin_ps\tdifference_ps\tlimit_ps\tverdict"
+  puts $figures [join $pair_rows \n]
   close $figures
 } message]} {
   puts "cannot run: $message"

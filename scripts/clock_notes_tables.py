@@ -19,7 +19,7 @@ ARRIVAL_COLUMNS = ("mode", "corner", "group", "clock", "registers", "insertion_m
                    "insertion_mean_ps", "insertion_max_ps", "skew_ps", "worst_from_target_ps",
                    "target_ps", "limit_ps", "verdict")
 PIN_COLUMNS = ("mode", "corner", "copy", "pin_arrival_ps", "insertion_ps", "pin_target_ps",
-               "offset_ps", "limit_ps", "verdict")
+               "offset_ps", "limit_ps", "verdict", "bound_ps", "bound_verdict")
 TOP_GROUPS = (("top spine", "moab_pbuf spine", "clk"),
               ("top port registers", "moab_pbuf ports", "clk"),
               ("register port", "moab_pbuf ports", "reg_clk"))

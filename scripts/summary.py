@@ -17,6 +17,8 @@ PENDING_KEYS = {
     ("flat-timing", "hold"): "flat_hold_slack",
     ("clock-arrival", "registers"): "port_register_arrival",
     ("clock-arrival", "partition pins"): "partition_clock_pins",
+    ("clock-arrival", "pin bound"): "partition_clock_pin_bound",
+    ("clock-arrival", "lane pairs"): "partition_clock_pairs",
     ("slvt-share", "pbuf_partition"): "slvt_share_partition",
     ("slvt-share", "moab_pbuf"): "slvt_share_top",
     ("partition-floorplan", "outline"): "partition_outline",
@@ -29,7 +31,7 @@ PENDING_KEYS = {
 }
 
 # Files that hold a session's verdicts besides the one that make builds
-VERDICT_FILES = {"clock_arrival.tsv": ["clock_arrival.tsv", "partition_clock_pins.tsv"]}
+VERDICT_FILES = {"clock_arrival.tsv": ["clock_arrival.tsv", "partition_clock_pins.tsv", "partition_clock_pairs.tsv"]}
 
 
 class Line:
@@ -65,7 +67,8 @@ class Figures:
     def missed(self, name):
         """Whether a figures file, with the files that hold the rest of its session's verdicts, holds a miss."""
         siblings = [str(Path(name).parent / sibling) for sibling in VERDICT_FILES.get(Path(name).name, [Path(name).name])]
-        return any(row["verdict"] == "fail" for sibling in siblings for row in self.rows.get(sibling, []))
+        return any("fail" in (row["verdict"], row.get("bound_verdict"))
+                   for sibling in siblings for row in self.rows.get(sibling, []))
 
 
 def result(rows):
@@ -119,6 +122,33 @@ def clock_pins(figures, modes, corners):
     return Line("clock-arrival", "partition pins", "Partition clk pins from their target", f"within {worst['limit_ps']} ps",
                 f"{float(worst['offset_ps']):+.1f} ps ({worst['copy']}, {worst['mode']} {worst['corner']}, "
                 f"target {float(worst['pin_target_ps']):.1f} ps)", result(rows))
+
+
+def clock_pin_bound(figures, modes, corners):
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            name = f"clock_arrival/{mode}_{corner}/partition_clock_pins.tsv"
+            session = figures.table(name, ["copy", "offset_ps", "bound_ps", "bound_verdict"])
+            if any(row.get("bound_ps") in (None, "") or row.get("bound_verdict") not in ("pass", "fail")
+                   for row in session):
+                raise Missing(f"{figures.folder / name} has no pin bound in some row")
+            rows += session
+    worst = max(rows, key=lambda row: abs(float(row["offset_ps"])))
+    return Line("clock-arrival", "pin bound", "Partition clk pins from their target, bound", f"within {worst['bound_ps']} ps",
+                f"{float(worst['offset_ps']):+.1f} ps ({worst['copy']}, {worst['mode']} {worst['corner']})",
+                "pass" if all(row["bound_verdict"] == "pass" for row in rows) else "FAIL")
+
+
+def clock_pairs(figures, modes, corners):
+    rows = [row for mode in modes for corner in corners
+            for row in figures.table(f"clock_arrival/{mode}_{corner}/partition_clock_pairs.tsv",
+                                     ["upstream", "downstream", "difference_ps", "limit_ps"])]
+    worst = max(rows, key=lambda row: float(row["difference_ps"]))
+    return Line("clock-arrival", "lane pairs", "Lane capture clk pin behind the launching copy's",
+                f"at most {worst['limit_ps']} ps",
+                f"{float(worst['difference_ps']):+.1f} ps ({worst['upstream']} to {worst['downstream']}, "
+                f"{worst['mode']} {worst['corner']})", result(rows))
 
 
 def slvt_share(figures):
@@ -204,6 +234,9 @@ def main():
         ("flat-timing", "Flat hold slack", lambda: [flat_timing(figures, modes, corners, "hold")]),
         ("clock-arrival", "Port registers from the arrival target", lambda: clock_arrival(figures, modes, corners)),
         ("clock-arrival", "Partition clk pins from their target", lambda: [clock_pins(figures, modes, corners)]),
+        ("clock-arrival", "Partition clk pins from their target, bound",
+         lambda: [clock_pin_bound(figures, modes, corners)]),
+        ("clock-arrival", "Lane capture clk pin behind the launching copy's", lambda: [clock_pairs(figures, modes, corners)]),
         ("slvt-share", "SLVT share of cells", lambda: slvt_share(figures)),
         ("partition-floorplan", "Partition outline, utilization and plain channels", lambda: partition_floorplan(figures)),
         ("ir-drop", "IR drop at 1.25 times peak", lambda: [ir_drop(figures)]),

@@ -17,9 +17,11 @@ for corner in SS FF; do
     > "$figures/clock_arrival/func_$corner/clock_arrival.tsv"
   printf 'func\t%s\tu_part_3\tclk\t1109\t301.0\t309.0\t318.0\t17.0\t12.0\t306.0\t30\tpass\n' $corner \
     >> "$figures/clock_arrival/func_$corner/clock_arrival.tsv"
-  printf 'mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict\n' \
+  printf 'mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict\tbound_ps\tbound_verdict\n' \
     > "$figures/clock_arrival/func_$corner/partition_clock_pins.tsv"
-  printf 'func\t%s\tu_part_3\t10.0\t299.0\t7.0\t+3.0\t30\tpass\n' $corner >> "$figures/clock_arrival/func_$corner/partition_clock_pins.tsv"
+  printf 'func\t%s\tu_part_3\t10.0\t299.0\t7.0\t+3.0\t30\tpass\t15\tpass\n' $corner >> "$figures/clock_arrival/func_$corner/partition_clock_pins.tsv"
+  printf 'mode\tcorner\tupstream\tdownstream\tlanes\tupstream_pin_ps\tdownstream_pin_ps\tdifference_ps\tlimit_ps\tverdict\nfunc\t%s\tu_part_2\tu_part_3\t512\t8.0\t10.0\t+2.0\t8\tpass\n' \
+    $corner > "$figures/clock_arrival/func_$corner/partition_clock_pairs.tsv"
 done
 printf 'level\tcells\trvt\tlvt\tslvt\tsram\tslvt_pct\tlimit_pct\tverdict\npbuf_partition\t22000\t15000\t4000\t3000\t0\t13.64\t35\tpass\n' \
   > "$figures/slvt_share.tsv"

@@ -18,8 +18,10 @@ for session in func_SS func_FF scan_shift_SS scan_shift_FF mbist_SS mbist_FF; do
     > "$figures/clock_arrival/$session/clock_arrival.tsv"
   printf '%s\t%s\tu_part_5\tclk\t1109\t571.5\t577.6\t590.2\t18.7\t25.0\t565.3\t30\tpass\n' $mode $corner \
     >> "$figures/clock_arrival/$session/clock_arrival.tsv"
-  printf 'mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict\n%s\t%s\tu_part_5\t311.6\t266.0\t299.2\t+12.3\t30\tpass\n' \
+  printf 'mode\tcorner\tcopy\tpin_arrival_ps\tinsertion_ps\tpin_target_ps\toffset_ps\tlimit_ps\tverdict\tbound_ps\tbound_verdict\n%s\t%s\tu_part_5\t311.6\t266.0\t299.2\t+12.3\t30\tpass\t15\tpass\n' \
     $mode $corner > "$figures/clock_arrival/$session/partition_clock_pins.tsv"
+  printf 'mode\tcorner\tupstream\tdownstream\tlanes\tupstream_pin_ps\tdownstream_pin_ps\tdifference_ps\tlimit_ps\tverdict\n%s\t%s\tu_part_4\tu_part_5\t512\t305.0\t311.6\t+6.6\t8\tpass\n' \
+    $mode $corner > "$figures/clock_arrival/$session/partition_clock_pairs.tsv"
 done
 printf 'level\tcells\trvt\tlvt\tslvt\tsram\tslvt_pct\tlimit_pct\tverdict\npbuf_partition\t14385\t12933\t997\t455\t0\t3.16\t35\tpass\n' \
   > "$figures/slvt_share.tsv"
