@@ -20,6 +20,20 @@ CLASSES = [
 REPAIR_MARGIN = 15.0
 PARTITION_CAPTURE_MARGIN = 25.0
 
+# The partition alone: its classes, and its repairs in the order of the flow with their hold margins
+PARTITION_CLASSES = [
+    "lanes",
+    "write",
+    "read_request",
+    "reset",
+    "sram_inputs",
+    "outputs",
+    "internal",
+    "scan_test",
+]
+PARTITION_KINDS = ["register", "sram", "scan", "clock_gate", "output"]
+PARTITION_REPAIRS = [("tree", "4_cts", 10.0), ("global_route", "5_1_grt", 10.0), ("routed", "5_2_route", 16.0)]
+
 
 class TableError(Exception):
     pass
@@ -289,6 +303,11 @@ def drift(args):
         columns = ["endpoint", "kind", "slack_ps", "class"]
         grt = {row["endpoint"]: row for row in read_table(grt_path, columns)}
         signoff = {row["endpoint"]: row for row in read_table(signoff_path, columns)}
+        if args.exclude:
+            with open(args.exclude) as stream:
+                left_out = {line.strip() for line in stream if line.strip()}
+            grt = {end: row for end, row in grt.items() if end not in left_out}
+            signoff = {end: row for end, row in signoff.items() if end not in left_out}
         if set(grt) != set(signoff):
             only_grt, only_signoff = set(grt) - set(signoff), set(signoff) - set(grt)
             raise TableError(f"{name}: the endpoints differ, {len(only_grt)} at global route alone "
@@ -296,11 +315,13 @@ def drift(args):
                              f"(such as {sorted(only_signoff)[:2]})")
         groups = {"top": ("register", "port"), "top_registers": ("register",), "top_outputs": ("port",),
                   "partition_pins": ("partition",)}
+        if args.partition:
+            groups = {"all": tuple(PARTITION_KINDS), **{kind: (kind,) for kind in PARTITION_KINDS}}
         for group, kinds in groups.items():
             ends = [end for end, row in grt.items() if row["kind"] in kinds]
             rows.append(drift_row(name, group, ends, grt, grt_path, signoff, signoff_path, args.below))
         if args.by_class:
-            for group in CLASSES:
+            for group in PARTITION_CLASSES if args.partition else CLASSES:
                 ends = [end for end, row in grt.items() if row["class"] == group]
                 if ends:
                     rows.append(drift_row(name, f"class:{group}", ends, grt, grt_path, signoff, signoff_path,
@@ -327,6 +348,304 @@ def drift_row(name, group, ends, grt, grt_path, signoff, signoff_path, below):
     grt_worst = min(grt_slack.values())
     signoff_worst = min(signoff_slack.values())
     return row + [grt_worst, signoff_worst, signoff_worst - grt_worst]
+
+
+# THE PARTITION ALONE
+# Each buffer takes the repair that inserted it from the stage databases that first hold it, and the class of
+# its worst path over the modes read. The margin of that repair counts with the constraints' 8 ps.
+def labelled(items, option):
+    pairs = []
+    for item in items:
+        label, _, path = item.partition("=")
+        if not (label and path):
+            raise TableError(f"{option} takes LABEL=FILE, not {item}")
+        pairs.append((label, path))
+    return pairs
+
+
+def repair_of_buffers(path):
+    present = {}
+    for row in read_table(path, ["stage", "buffer"]):
+        present.setdefault(row["stage"], set()).add(row["buffer"])
+    stages = [stage for _, stage, _ in PARTITION_REPAIRS]
+    if any(stage not in present for stage in stages):
+        raise TableError(f"{path} lacks one of the stages {', '.join(stages)}")
+    repair, seen = {}, set()
+    for name, stage, _ in PARTITION_REPAIRS:
+        gone = seen - present[stage]
+        if gone:
+            raise TableError(f"{path}: {len(gone)} buffers of an earlier repair are missing at {stage}, "
+                             f"such as {sorted(gone)[0]}")
+        for buffer in present[stage] - seen:
+            repair[buffer] = name
+        seen = present[stage]
+    for stage, names in present.items():
+        if stage not in stages and names != seen:
+            raise TableError(f"{path}: {stage} holds other hold buffers than {stages[-1]}")
+    return repair
+
+
+# A buffer that no mode times, such as one after a port that every mode holds constant, takes its class from
+# the fallback session, which times the layout's own constraints.
+def worst_over_modes(sessions, repair, fallback):
+    columns = ["buffer", "startpoint", "endpoint", "slack_ps", "class", "fanout_groups"]
+    modes = {label: {row["buffer"]: row for row in read_table(path, columns)} for label, path in sessions}
+    spare = {}
+    if fallback:
+        label, path = labelled([fallback], "--fallback")[0]
+        spare = {row["buffer"]: (label, row) for row in read_table(path, columns) if row["class"] != "none"}
+        for buffer, (_, row) in spare.items():
+            if row["class"] not in PARTITION_CLASSES:
+                raise TableError(f"{label}: {buffer} has the class '{row['class']}'")
+    worst = {}
+    for buffer in repair:
+        best = None
+        for label, rows in modes.items():
+            if buffer not in rows:
+                raise TableError(f"the {label} session did not trace {buffer}")
+            row = rows[buffer]
+            if row["class"] == "none":
+                continue
+            if row["class"] not in PARTITION_CLASSES:
+                raise TableError(f"{label}: {buffer} has the class '{row['class']}'")
+            if best is None or number(row, "slack_ps", label) < number(best[1], "slack_ps", best[0]):
+                best = (label, row)
+        if best is None and buffer in spare:
+            best = spare[buffer]
+        if best is None:
+            raise TableError(f"{buffer} lies on no timed hold path in any mode")
+        worst[buffer] = best
+    extra = set().union(*(set(rows) for rows in modes.values())) - set(repair)
+    if extra:
+        raise TableError(f"the sessions trace hold buffers that no stage holds, such as {sorted(extra)[0]}")
+    return modes, worst
+
+
+def partition_classes(args):
+    repair = repair_of_buffers(args.stages)
+    modes, worst = worst_over_modes(labelled(args.mode, "--mode"), repair, args.fallback)
+    fallback_label = labelled([args.fallback], "--fallback")[0][0] if args.fallback else None
+    rows, assigned = [], []
+    for buffer in sorted(worst):
+        label, row = worst[buffer]
+        assigned.append([buffer, repair[buffer], row["class"], label, float(row["slack_ps"]), row["startpoint"],
+                         row["endpoint"], row["fanout_groups"]])
+    write_table(args.assigned, ["buffer", "repair", "class", "worst_mode", "slack_ps", "startpoint", "endpoint",
+                                "fanout_groups"], assigned)
+    labels = list(modes)
+    for name in PARTITION_CLASSES + ["all"]:
+        members = [row for row in assigned if name in ("all", row[2])]
+        counts = [sum(1 for row in members if row[1] == repair_name) for repair_name, _, _ in PARTITION_REPAIRS]
+        line = [name, len(members), *counts]
+        for label in labels:
+            timed = [float(modes[label][row[0]]["slack_ps"]) for row in members
+                     if modes[label][row[0]]["class"] != "none"]
+            line += [min(timed) if timed else None, len(members) - len(timed)]
+        line.append(sum(1 for row in members if "," in row[7]))
+        if fallback_label:
+            line.append(sum(1 for row in members if row[3] == fallback_label))
+        rows.append(line)
+    header = ["class", "hold_buffers"] + [f"{name}_repair" for name, _, _ in PARTITION_REPAIRS]
+    for label in labels:
+        header += [f"{label}_worst_ps", f"{label}_untimed"]
+    header.append("fanout_of_several_kinds")
+    if fallback_label:
+        header.append(f"classed_by_{fallback_label}")
+    write_table(args.output, header, rows)
+
+
+# Parts of the required hold of each buffer's worst path, from paths.tsv of the mode that gives it, counted
+# from the launching clock edge at the launching register, or at the reference register for an input. A
+# buffer classed by the fallback session takes its path from that session's paths.tsv.
+PART_KEYS = ["uncertainty", "margin", "skew", "clock_derate", "check", "input_delay", "required", "hold_buffers",
+             "hold_buffer_delay", "slack"]
+
+
+# the number of hold buffers on the path is a count, not a time
+def part_column(key, statistic=""):
+    name = f"{key}_{statistic}" if statistic else key
+    return name if key == "hold_buffers" else f"{name}_ps"
+
+
+def partition_parts(args):
+    columns = ["buffer", "repair", "class", "worst_mode"]
+    assigned = {row["buffer"]: row for row in read_table(args.assigned, columns)}
+    paths = {}
+    for label, path in labelled(args.paths + ([args.fallback] if args.fallback else []), "--paths"):
+        if label in paths:
+            raise TableError(f"two tables of paths for {label}")
+        paths[label] = {row["buffer"]: row for row in read_table(path, ["buffer", "slack_ps", "start_ps"])}
+    margin = {name: value for name, _, value in PARTITION_REPAIRS}
+    members, per_buffer = {}, []
+    for buffer, row in sorted(assigned.items()):
+        mode = row["worst_mode"]
+        if mode not in paths:
+            raise TableError(f"{buffer} takes its class from {mode}, and no paths of {mode} are given")
+        if buffer not in paths[mode]:
+            raise TableError(f"no path of {buffer} in {mode}")
+        path = paths[mode][buffer]
+        value = {key: number(path, key, mode) for key in
+                 ("slack_ps", "launch_ps", "capture_ps", "crpr_ps", "check_ps", "uncertainty_ps", "start_ps",
+                  "underated_launch_ps", "underated_capture_ps", "underated_crpr_ps", "hold_buffers",
+                  "hold_buffer_delay_ps")}
+        skew = value["underated_capture_ps"] - value["underated_launch_ps"]
+        derate = (value["capture_ps"] + value["crpr_ps"] - value["launch_ps"]) - (
+            value["underated_capture_ps"] + value["underated_crpr_ps"] - value["underated_launch_ps"])
+        port_start = "/" not in path["startpoint"]
+        parts = {
+            "uncertainty": value["uncertainty_ps"],
+            "margin": margin[row["repair"]],
+            "skew": skew,
+            "clock_derate": derate,
+            "check": value["check_ps"],
+            "input_delay": value["start_ps"] - value["launch_ps"] if port_start else 0.0,
+            "hold_buffers": value["hold_buffers"],
+            "hold_buffer_delay": value["hold_buffer_delay_ps"],
+            "slack": value["slack_ps"],
+        }
+        parts["required"] = (parts["uncertainty"] + parts["margin"] + skew + derate + parts["check"]
+                             - parts["input_delay"])
+        parts["buffer"], parts["mode"], parts["repair"] = buffer, mode, row["repair"]
+        parts["startpoint"], parts["endpoint"] = path["startpoint"], path["endpoint"]
+        members.setdefault(row["class"], []).append(parts)
+        per_buffer.append([buffer, row["class"], row["repair"], mode] + [parts[key] for key in PART_KEYS])
+    write_table(args.per_buffer, ["buffer", "class", "repair", "mode"] + [part_column(key) for key in PART_KEYS],
+                per_buffer)
+    rows = []
+    for name in PARTITION_CLASSES:
+        if name not in members:
+            continue
+        line = [name, len(members[name])]
+        for key in PART_KEYS:
+            values = sorted(parts[key] for parts in members[name])
+            line += [values[len(values) // 2], values[0] if key == "slack" else values[-1]]
+        rows.append(line)
+    header = ["class", "paths"]
+    for key in PART_KEYS:
+        statistic = "worst" if key == "slack" else "max"
+        header += [part_column(key, "median"), part_column(key, statistic)]
+    write_table(args.output, header, rows)
+
+    # the worst path of each class
+    rows = []
+    for name in PARTITION_CLASSES:
+        if name in members:
+            worst = min(members[name], key=lambda parts: parts["slack"])
+            rows.append([name, worst["buffer"], worst["repair"], worst["mode"], worst["startpoint"], worst["endpoint"]]
+                        + [worst[key] for key in PART_KEYS])
+    write_table(args.worst, ["class", "buffer", "repair", "mode", "startpoint", "endpoint"]
+                + [part_column(key) for key in PART_KEYS], rows)
+
+
+# Buffers of each repair whose every fanout endpoint met the repair's margin before it ran, in each mode read
+# on the database written just before the repair. An endpoint that a mode does not time meets it there.
+def partition_needed(args):
+    assigned = {row["buffer"]: row for row in read_table(args.assigned, ["buffer", "repair", "class"])}
+    fanout = {}
+    for path in args.fanout:
+        for row in read_table(path, ["buffer", "endpoint"]):
+            fanout.setdefault(row["buffer"], set()).add(row["endpoint"])
+    missing = set(assigned) - set(fanout)
+    if missing:
+        raise TableError(f"no fanout for {len(missing)} buffers, such as {sorted(missing)[0]}")
+    before = {}
+    for item in args.before:
+        key, _, path = item.partition("=")
+        repair, _, mode = key.partition(":")
+        if not (repair and mode and path):
+            raise TableError(f"--before takes REPAIR:MODE=FILE, not {item}")
+        before.setdefault(repair, {})[mode] = {row["endpoint"]: number(row, "slack_ps", path)
+                                               for row in read_table(path, ["endpoint", "slack_ps"])}
+    modes = args.modes.split(",")
+    rows = []
+    for name, _, margin in PARTITION_REPAIRS:
+        if name not in before or any(mode not in before[name] for mode in modes):
+            raise TableError(f"--before lacks a mode of the {name} repair")
+        for group in PARTITION_CLASSES + ["all"]:
+            buffers = [buffer for buffer, row in assigned.items()
+                       if row["repair"] == name and group in ("all", row["class"])]
+            if not buffers:
+                continue
+            met = {}
+            below = {mode: set() for mode in modes}
+            for mode in modes:
+                slack = before[name][mode]
+                met[mode] = {buffer for buffer in buffers
+                             if all(slack.get(end, math.inf) >= margin for end in fanout[buffer])}
+                for buffer in buffers:
+                    below[mode].update(end for end in fanout[buffer] if slack.get(end, math.inf) < margin)
+            every = set.intersection(*met.values())
+            line = [name, group, margin, len(buffers), *[len(met[mode]) for mode in modes], len(every)]
+            if len(modes) > 1:
+                only_last = set.intersection(*(met[mode] for mode in modes[:-1])) - met[modes[-1]]
+                line.append(len(only_last))
+            rows.append(line + [len(below[mode]) for mode in modes])
+    header = ["repair", "class", "margin_ps", "hold_buffers", *[f"met_{mode}" for mode in modes], "met_every_mode"]
+    if len(modes) > 1:
+        header.append(f"met_but_{modes[-1]}")
+    write_table(args.output, header + [f"endpoints_below_{mode}" for mode in modes], rows)
+
+
+# The copies in context: each endpoint inside a copy, flat, against the same endpoint of the partition alone.
+def partition_context(args):
+    # The partition's output ports end no path inside a copy.
+    alone = {row["endpoint"]: row for row in read_table(args.alone, ["endpoint", "kind", "slack_ps"])
+             if "/" in row["endpoint"]}
+    copies = {}
+    for row in read_table(args.flat, ["endpoint", "kind", "slack_ps"]):
+        if not row["endpoint"].startswith("u_part_"):
+            continue
+        copy, _, inside = row["endpoint"].partition("/")
+        if inside not in alone:
+            raise TableError(f"{args.flat}: {row['endpoint']} is no endpoint of the partition alone")
+        copies.setdefault(copy, {})[inside] = number(row, "slack_ps", args.flat)
+    rows = []
+    for copy in sorted(copies) + ["all"]:
+        ends = copies[copy] if copy != "all" else None
+        pairs = []
+        for name, values in copies.items():
+            if copy in ("all", name):
+                pairs += [(number(alone[end], "slack_ps", args.alone) - slack, f"{name}/{end}",
+                           number(alone[end], "slack_ps", args.alone)) for end, slack in values.items()]
+        for label, chosen in (("all", pairs), (f"below_{args.below:g}", [p for p in pairs if p[2] < args.below])):
+            if not chosen:
+                rows.append([copy, label, 0, None, "", None, None])
+                continue
+            worst = max(chosen)
+            rows.append([copy, label, len(chosen), worst[0], worst[1], percentile([p[0] for p in chosen], 0.99),
+                         min(p[2] - p[0] for p in chosen)])
+        if ends is not None and len(ends) != len(alone):
+            missing = sorted(set(alone) - set(ends))
+            raise TableError(f"{copy} lacks {len(missing)} endpoints of the partition alone, such as {missing[0]}")
+    write_table(args.output, ["copy", "endpoints", "count", "largest_loss_ps", "largest_loss_endpoint",
+                              "loss_p99_ps", "worst_flat_slack_ps"], rows)
+
+    # inputs: arrival after the copy's own reference register, in context against the constraints' budget
+    columns = ["pin", "copy", "port", "offset_ps", "slack_ps"]
+    own = {row["pin"]: row for row in read_table(args.alone_inputs, columns)}
+    groups = {}
+    for row in read_table(args.flat_inputs, columns):
+        port = row["pin"].split("/", 1)[1]
+        if port not in own:
+            raise TableError(f"{args.flat_inputs}: {row['pin']} is no input of the partition alone")
+        base = row["port"]
+        group = ("lanes" if base == "pt_in" else "write" if base.startswith("wcmd_") else
+                 "read_request" if base.startswith("rcmd_") else "reset" if base == "rst_n" else "scan_test")
+        groups.setdefault((group, row["copy"]), []).append(
+            (number(row, "offset_ps", args.flat_inputs), number(own[port], "offset_ps", args.alone_inputs),
+             number(row, "slack_ps", args.flat_inputs), number(own[port], "slack_ps", args.alone_inputs)))
+    rows = []
+    for (group, copy), values in sorted(groups.items()):
+        flat_offsets = sorted(value[0] for value in values)
+        own_offsets = sorted(value[1] for value in values)
+        gain = sorted(value[2] - value[3] for value in values)
+        rows.append([group, copy, len(values), own_offsets[0], own_offsets[len(own_offsets) // 2], flat_offsets[0],
+                     flat_offsets[len(flat_offsets) // 2], min(value[3] for value in values),
+                     min(value[2] for value in values), gain[0], gain[len(gain) // 2]])
+    write_table(args.inputs_output, ["class", "copy", "pins", "alone_offset_min_ps", "alone_offset_median_ps",
+                                     "flat_offset_min_ps", "flat_offset_median_ps", "alone_slack_worst_ps",
+                                     "flat_slack_worst_ps", "flat_less_alone_min_ps",
+                                     "flat_less_alone_median_ps"], rows)
 
 
 def main():
@@ -365,8 +684,45 @@ def main():
     change.add_argument("--layout", action="append", required=True, help="NAME=GRT_ENDPOINTS,SIGNOFF_ENDPOINTS")
     change.add_argument("--below", type=float, default=40.0, help="global route slack under which endpoints count")
     change.add_argument("--by-class", action="store_true", help="a row for each class of endpoint too")
+    change.add_argument("--partition", action="store_true", help="endpoints of the partition alone, by kind")
+    change.add_argument("--exclude", help="file of endpoints to leave out, one a line")
     change.add_argument("--output", required=True)
     change.set_defaults(run=drift)
+
+    part = commands.add_parser("partition-classes", help="the partition's hold buffers by repair and class")
+    part.add_argument("--stages", required=True, help="table of stage and hold buffer of the stage databases")
+    part.add_argument("--mode", action="append", required=True, help="MODE=buffers.tsv of a session of the partition")
+    part.add_argument("--fallback", help="LABEL=buffers.tsv of a session with the layout's own constraints")
+    part.add_argument("--assigned", required=True, help="table of each buffer's repair and class, written")
+    part.add_argument("--output", required=True)
+    part.set_defaults(run=partition_classes)
+
+    part = commands.add_parser("partition-parts", help="parts of the required hold by class in the partition")
+    part.add_argument("--assigned", required=True, help="table of partition-classes")
+    part.add_argument("--paths", action="append", required=True, help="MODE=paths.tsv of a session of the partition")
+    part.add_argument("--fallback", help="LABEL=paths.tsv of the fallback session of partition-classes")
+    part.add_argument("--per-buffer", required=True)
+    part.add_argument("--worst", required=True, help="table of the worst path of each class")
+    part.add_argument("--output", required=True)
+    part.set_defaults(run=partition_parts)
+
+    part = commands.add_parser("partition-needed", help="buffers of each repair on endpoints that met its margin")
+    part.add_argument("--assigned", required=True, help="table of partition-classes")
+    part.add_argument("--fanout", action="append", required=True, help="fanout.tsv of a session")
+    part.add_argument("--before", action="append", required=True, help="REPAIR:MODE=endpoints.tsv before the repair")
+    part.add_argument("--modes", default="func,scan_shift,mbist", help="modes in order, the last one apart")
+    part.add_argument("--output", required=True)
+    part.set_defaults(run=partition_needed)
+
+    part = commands.add_parser("partition-context", help="the copies in flat timing against the partition alone")
+    part.add_argument("--alone", required=True, help="endpoints.tsv of the partition alone")
+    part.add_argument("--flat", required=True, help="endpoints.tsv of the flat session")
+    part.add_argument("--alone-inputs", required=True, help="inputs.tsv of the partition alone")
+    part.add_argument("--flat-inputs", required=True, help="inputs.tsv of the flat session")
+    part.add_argument("--below", type=float, default=40.0)
+    part.add_argument("--output", required=True)
+    part.add_argument("--inputs-output", required=True)
+    part.set_defaults(run=partition_context)
 
     args = parser.parse_args()
     if args.command == "classes" and bool(args.view_paths) != bool(args.flat_paths):

@@ -1,7 +1,8 @@
 # SETTINGS
 # SESSION is layout (the top alone, each partition through its timing view) or flat (both levels' sign-off
-# netlists and parasitics through flat_design.tcl). CHECKOUT is the tree whose constraints are read, MODE and
-# CORNER pick them and the libraries, and WORK takes this session's files.
+# netlists and parasitics through flat_design.tcl). LEVEL pbuf_partition times the partition alone in a layout
+# session. CHECKOUT is the tree whose constraints are read, MODE and CORNER pick them and the libraries, and
+# WORK takes this session's files.
 proc setting { name { default "" } } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
     return $::env($name)
@@ -23,6 +24,13 @@ set session [setting SESSION]
 if { $session ni {layout flat} } {
   error "SESSION is $session, not layout or flat"
 }
+set level [setting LEVEL moab_pbuf]
+if { $level ni {moab_pbuf pbuf_partition} } {
+  error "LEVEL is $level, not moab_pbuf or pbuf_partition"
+}
+if { $level ne "moab_pbuf" && $session ne "layout" } {
+  error "LEVEL $level needs a layout session"
+}
 set checkout [readable [setting CHECKOUT]]
 set mode [setting MODE]
 set corner [setting CORNER]
@@ -35,7 +43,10 @@ set trace_buffers [expr { [setting BUFFERS 0] eq "1" }]
 set assign_classes [expr { [setting ASSIGN 0] eq "1" }]
 set trace_pins [expr { [setting PINS 0] eq "1" }]
 set classes_file [expr { [info exists ::env(CLASSES)] && $::env(CLASSES) ne "" ? [readable $::env(CLASSES)] : "" }]
-set paths_file [expr { [info exists ::env(PATHS)] && $::env(PATHS) ne "" ? [readable $::env(PATHS)] : "" }]
+set paths_file [expr { [info exists ::env(PATHS)] && $::env(PATHS) ni {"" self} ? [readable $::env(PATHS)] : [setting PATHS -] }]
+set trace_fanout [expr { [setting FANOUT 0] eq "1" }]
+set trace_inputs [expr { [setting INPUTS 0] eq "1" }]
+set list_endpoints [expr { $session eq "layout" || [setting ENDPOINTS 0] eq "1" }]
 
 proc picoseconds { seconds } {
   return [expr { $seconds * 1e12 }]
@@ -204,6 +215,9 @@ proc port_base { pin } {
 }
 
 proc end_kind { pin } {
+  if { $::level eq "pbuf_partition" } {
+    return [partition_end $pin]
+  }
   if { [llength [partition_pin $pin]] } {
     return partition
   }
@@ -245,8 +259,66 @@ proc classify { start end launch capture } {
   error "no class for the path from $start ($launch) to $end ($capture)"
 }
 
+# In the partition alone the classes follow the port that starts the path, then where it ends. The lanes come
+# first, so that a lane into an SRAM counts as a lane.
+set partition_scan_ports {scan_in scan_out scan_en test_mode mbist_en mbist_done mbist_fail}
+set sram_cells {}
+
+proc partition_end { pin } {
+  if { [string first / $pin] < 0 } {
+    return [expr { [port_base $pin] in $::partition_scan_ports ? "scan" : "output" }]
+  }
+  set cell_pin [lindex [split $pin /] end]
+  if { [file dirname $pin] in $::sram_cells } {
+    return sram
+  }
+  if { $cell_pin in {SI SE} } {
+    return scan
+  }
+  if { $cell_pin eq "ENA" } {
+    return clock_gate
+  }
+  return register
+}
+
+proc classify_partition { start end launch capture } {
+  set start_port [expr { [string first / $start] < 0 ? [port_base $start] : "" }]
+  set end_kind [partition_end $end]
+  if { $end_kind eq "scan" || $start_port in $::partition_scan_ports } {
+    return scan_test
+  }
+  switch -glob -- $start_port {
+    pt_in { return lanes }
+    wcmd_* { return write }
+    rcmd_* { return read_request }
+    rst_n { return reset }
+    "" {}
+    default { error "no class for the path from $start ($launch) to $end ($capture)" }
+  }
+  switch -- $end_kind {
+    sram { return sram_inputs }
+    output { return outputs }
+    register - clock_gate {
+      if { $launch eq "clk" && $capture eq "clk" } {
+        return internal
+      }
+    }
+  }
+  error "no class for the path from $start ($launch) to $end ($capture)"
+}
+
+proc path_class { start end launch capture } {
+  if { $::level eq "pbuf_partition" } {
+    return [classify_partition $start $end $launch $capture]
+  }
+  return [classify $start $end $launch $capture]
+}
+
 # kind of endpoint, for fanouts of several kinds
 proc end_group { pin } {
+  if { $::level eq "pbuf_partition" } {
+    return [partition_end $pin]
+  }
   set partition [partition_pin $pin]
   if { [llength $partition] } {
     set port [lindex $partition 1]
@@ -454,10 +526,10 @@ proc path_figures { record plain } {
     }
   }
   return [list $slack $launch $capture $crpr $check $uncertainty $arrival $launch_pin $capture_pin \
-    $launch_top $capture_top $inside_data $buffers $buffer_delay]
+    $launch_top $capture_top $inside_data $buffers $buffer_delay [lindex $points 0 1]]
 }
 set figure_header {slack_ps launch_ps capture_ps crpr_ps check_ps uncertainty_ps arrival_ps launch_pin capture_pin
-  launch_top_ps capture_top_ps inside_data_ps hold_buffers hold_buffer_delay_ps}
+  launch_top_ps capture_top_ps inside_data_ps hold_buffers hold_buffer_delay_ps start_ps}
 
 proc format_row { values } {
   return [lmap value $values { expr { [string is double -strict $value] && ![string is integer -strict $value] ?
@@ -479,27 +551,39 @@ if { $session eq "flat" } {
   cd $work
 } else {
   read_cell_libraries $kit $corner [setting LIBRARIES signoff] $work
-  read_liberty [readable [setting VIEW]]
+  if { $level eq "moab_pbuf" } {
+    read_liberty [readable [setting VIEW]]
+  } elseif { [setting LIBRARIES signoff] ne "signoff" } {
+    read_liberty $kit/fakeram_256x64.lib
+    read_liberty $kit/fakeram7_128x64.lib
+  }
 
   if { [info exists ::env(DATABASE)] && $::env(DATABASE) ne "" } {
     read_db [readable $::env(DATABASE)]
   } else {
     read_verilog [readable [setting NETLIST]]
-    link_design moab_pbuf
+    link_design $level
   }
 
   # PARASITICS
   # A SPEF is read before the constraints, whose port budgets read arrivals, and again after them, as
   # sign-off does, because the timer keeps each net's reduced model once an arrival has been asked for.
-  # global_route stands for the estimate from the routes that the database holds.
+  # global_route and placement stand for the estimate from the database's routes or placement, and extract
+  # for the extraction of its routed wires with the rules of EXTRACT_RULES.
   set parasitics [setting PARASITICS]
-  if { $parasitics ne "global_route" } {
+  if { $parasitics eq "extract" } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [readable [setting EXTRACT_RULES]]
+    write_spef $work/extracted.spef
+    set parasitics $work/extracted.spef
+  }
+  if { $parasitics ni {global_route placement} } {
     set parasitics [readable $parasitics]
     read_spef $parasitics
   }
 
   # CONSTRAINTS
-  set sdc [expr { [info exists ::env(SDC)] && $::env(SDC) ne "" ? [readable $::env(SDC)] : "$checkout/constraints/moab_pbuf/$mode.sdc" }]
+  set sdc [expr { [info exists ::env(SDC)] && $::env(SDC) ne "" ? [readable $::env(SDC)] : "$checkout/constraints/$level/$mode.sdc" }]
   cd $checkout
   set status [catch { source_constraints $sdc } message options]
   cd $work
@@ -512,10 +596,10 @@ if { $session eq "flat" } {
     }
   }
 
-  if { $parasitics eq "global_route" } {
+  if { $parasitics in {global_route placement} } {
     set ::env(PLATFORM_DIR) [file dirname [file dirname $kit]]
     source [readable [setting LAYER_RC]]
-    estimate_parasitics -global_routing
+    estimate_parasitics -[expr { $parasitics eq "global_route" ? "global_routing" : "placement" }]
   } else {
     read_spef $parasitics
 
@@ -539,10 +623,46 @@ if { $session eq "flat" } {
   }
 }
 set_operating_conditions -analysis_type on_chip_variation
-set copies [partition_copies]
+set copies [expr { $level eq "moab_pbuf" ? [partition_copies] : {} }]
+if { $level eq "pbuf_partition" } {
+  set sram_cells [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] { name $cell }]
+  if { ![llength $sram_cells] } {
+    error "the partition holds no SRAM"
+  }
+}
 puts "design, parasitics and constraints read in [expr { [clock seconds] - $t0 }] s"
 write_sdc -no_timestamp -digits 6 $work/effective.sdc
 set session_references [reference_pins $work/effective.sdc]
+
+# PORT BUDGETS
+# Sign-off's timer counts an output's hold budget from the early clock arrival at the reference pin, without
+# CRPR. The router counts it from the late arrival less CRPR, which leaves the slack of an output short by the
+# late-early spread of the reference's clock path below its branch from the launching register, so every
+# slack here is given as sign-off reads it.
+set reference_early [dict create]
+dict for { clock pin } $session_references {
+  dict set reference_early $pin [pin_arrival $pin min]
+}
+
+proc hold_slack { path_end } {
+  set slack [picoseconds [$path_end slack]]
+  if { ![$path_end is_output_delay] } {
+    return $slack
+  }
+  set clock_path [$path_end target_clk_path]
+  set reference [expr { $clock_path in {"" NULL} ? "" : [name [$clock_path pin]] }]
+  if { ![dict exists $::reference_early $reference] } {
+    if { [string first / $reference] >= 0 } {
+      error "the output delay of [name [get_property $path_end endpoint]] counts from $reference, not from a reference pin of the session"
+    }
+    return $slack
+  }
+  set spread [expr { [picoseconds [$path_end target_clk_delay]] - [dict get $::reference_early $reference] }]
+  if { abs($spread) < 0.01 } {
+    return $slack
+  }
+  return [expr { $slack + $spread + [picoseconds [$path_end check_crpr]] }]
+}
 
 set worst [worst_slack -min]
 if { abs($worst) > 1e20 } {
@@ -551,15 +671,48 @@ if { abs($worst) > 1e20 } {
 puts [format "worst hold %.3f ps" [ui_picoseconds $worst]]
 
 # ENDPOINTS
-if { $session eq "layout" } {
+# A flat session lists its endpoints with ENDPOINTS=1, without classes. Those inside a copy take the kind that
+# the partition alone gives them, so that both can be paired.
+proc flat_kind { pin } {
+  set copy [copy_of $pin]
+  if { $copy eq "" } {
+    return top
+  }
+  set inside [string range $pin [string length $copy/] end]
+  if { [file dirname $pin] in $::flat_sram_cells } {
+    return sram
+  }
+  switch -- [lindex [split $inside /] end] {
+    SI - SE { return scan }
+    ENA { return clock_gate }
+  }
+  return register
+}
+
+if { $list_endpoints } {
+  if { $session eq "flat" } {
+    set flat_sram_cells [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] { name $cell }]
+  }
   set rows {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
     set start [name [get_property $path_end startpoint]]
     set end [name [get_property $path_end endpoint]]
     set launch [clock_name [get_property $path_end startpoint_clock]]
     set capture [clock_name [get_property $path_end endpoint_clock]]
-    lappend rows [list $end [end_kind $end] $start $launch $capture [format %.3f [picoseconds [$path_end slack]]] \
-      [classify $start $end $launch $capture]]
+    if { $session eq "flat" } {
+      set kind [flat_kind $end]
+      set class -
+    } elseif { $level eq "pbuf_partition" } {
+      # An endpoint that no class names is listed as such. Only the hold buffers' paths must have a class.
+      set kind [end_kind $end]
+      if { [catch { path_class $start $end $launch $capture } class] } {
+        set class none
+      }
+    } else {
+      set kind [end_kind $end]
+      set class [path_class $start $end $launch $capture]
+    }
+    lappend rows [list $end $kind $start $launch $capture [format %.3f [hold_slack $path_end]] $class]
   }
   table $work/endpoints.tsv {endpoint kind startpoint launch_clock capture_clock slack_ps class} $rows
   puts "[llength $rows] hold endpoints"
@@ -579,6 +732,7 @@ if { $trace_buffers } {
     error "the layout holds no hold buffers"
   }
   set buffer_rows {}
+  set fanout_rows {}
   foreach buffer $buffers {
     set cell [get_property [get_cells $buffer] ref_name]
     set library_cell [get_lib_cells -quiet */$cell]
@@ -605,7 +759,13 @@ if { $trace_buffers } {
     set launch [clock_name [get_property $path_end startpoint_clock]]
     set capture [clock_name [get_property $path_end endpoint_clock]]
     lappend buffer_rows [list $buffer $cell [llength $ends] [join $groups ,] $start $end $launch $capture \
-      [format %.3f [picoseconds [$path_end slack]]] [classify $start $end $launch $capture] [path_query $path_end]]
+      [format %.3f [hold_slack $path_end]] [path_class $start $end $launch $capture] [path_query $path_end]]
+    foreach end $ends {
+      lappend fanout_rows [list $buffer $end]
+    }
+  }
+  if { $trace_fanout } {
+    table $work/fanout.tsv {buffer endpoint} $fanout_rows
   }
   table $work/buffers.tsv {buffer cell fanout_endpoints fanout_groups startpoint endpoint launch_clock capture_clock
     slack_ps class query} $buffer_rows
@@ -613,11 +773,19 @@ if { $trace_buffers } {
 }
 
 # PARTITION PINS
+# In the partition alone its ports stand for the pins of a copy.
+proc copy_pins { copy } {
+  if { $copy eq "" } {
+    return [get_ports *]
+  }
+  return [get_pins $copy/*]
+}
+
 if { $trace_pins } {
   set rows {}
   set untimed 0
-  foreach copy $copies {
-    foreach pin [get_pins $copy/*] {
+  foreach copy [expr { [llength $copies] ? $copies : {{}} }] {
+    foreach pin [copy_pins $copy] {
       set pin_name [name $pin]
       if { [lindex [partition_pin $pin_name] 1] eq "clk" } {
         continue
@@ -631,12 +799,73 @@ if { $trace_pins } {
         incr untimed
         continue
       }
-      lappend rows [list $pin_name $direction [format %.3f [picoseconds [$path_end slack]]] \
+      lappend rows [list $pin_name $direction [format %.3f [hold_slack $path_end]] \
         [name [get_property $path_end startpoint]] [name [get_property $path_end endpoint]]]
     }
   }
   table $work/pins.tsv {pin direction slack_ps startpoint endpoint} $rows
   puts "[llength $rows] partition pins timed, $untimed on no hold path"
+}
+
+# INPUT ARRIVALS
+# The early arrival at each input of the partition, at the first cell pin inside it on the worst hold path
+# through the input, counted from the early clock arrival at the register that the partition's port budgets
+# count from. In a flat session that register is taken in each copy, from the reference pin that
+# PARTITION_REFERENCE_SDC names.
+proc inside_arrival { path_end copy } {
+  set points [get_property $path_end points]
+  if { $copy eq "" } {
+    set point [lindex $points 1]
+  } else {
+    set point ""
+    foreach candidate $points {
+      if { [copy_of [name [$candidate pin]]] eq $copy } {
+        set point $candidate
+        break
+      }
+    }
+  }
+  if { $point eq "" } {
+    return {}
+  }
+  return [list [name [$point pin]] [picoseconds [$point arrival]]]
+}
+
+if { $trace_inputs } {
+  if { $session eq "flat" } {
+    set partition_references [reference_pins [readable [setting PARTITION_REFERENCE_SDC]]]
+  } else {
+    set partition_references $session_references
+  }
+  if { ![dict exists $partition_references clk] } {
+    error "no reference pin of clk for the partition's budgets"
+  }
+  set rows {}
+  foreach copy [expr { [llength $copies] ? $copies : {{}} }] {
+    set reference [expr { $copy eq "" ? "" : "$copy/" }][dict get $partition_references clk]
+    set reference_arrival [pin_arrival $reference min]
+    foreach pin [copy_pins $copy] {
+      set pin_name [name $pin]
+      regsub {^u_part_[0-7]/} $pin_name {} port
+      if { [get_property $pin direction] ne "input" || [port_base $port] eq "clk" } {
+        continue
+      }
+      set path_end [worst_hold -through $pin]
+      if { $path_end eq "" || [$path_end is_unconstrained] } {
+        continue
+      }
+      set found [inside_arrival $path_end $copy]
+      if { ![llength $found] } {
+        error "the hold path through $pin never enters the partition"
+      }
+      lassign $found first arrival
+      lappend rows [list $pin_name [expr { $copy eq "" ? "-" : $copy }] [port_base $port] $first [format %.3f $arrival] \
+        $reference [format %.3f $reference_arrival] [format %.3f [expr { $arrival - $reference_arrival }]] \
+        [format %.3f [hold_slack $path_end]]]
+    }
+  }
+  table $work/inputs.tsv {pin copy port first_pin arrival_ps reference_pin reference_arrival_ps offset_ps slack_ps} $rows
+  puts "[llength $rows] input arrivals"
 }
 # REPRESENTATIVE PATHS
 # With CLASSES, the buffers' classes from the session that assigned them, each class is represented by the
@@ -671,8 +900,19 @@ if { $classes_file ne "" } {
     lappend representatives [list $class [lindex $found 0] [lindex $found 2]]
   }
 }
-# A buffers.tsv as PATHS gives every buffer's path, less those on no timed path.
-if { $paths_file ne "" } {
+# A buffers.tsv as PATHS gives every buffer's path, less those on no timed path. PATHS=self takes this
+# session's own buffers.
+if { $paths_file eq "self" } {
+  if { !$trace_buffers } {
+    error "PATHS=self needs BUFFERS=1"
+  }
+  foreach row $buffer_rows {
+    lassign $row buffer cell fanout groups start end launch capture slack class query
+    if { $class ne "none" } {
+      lappend representatives [list $class $buffer $query]
+    }
+  }
+} elseif { $paths_file ne "-" } {
   foreach row [read_table $paths_file] {
     if { [dict get $row class] eq "none" } {
       continue
