@@ -121,9 +121,10 @@ ir-maps:
 # round the step's timing repair: the hold slack of every endpoint before and after the repair, and what the
 # repair gave to endpoints that met its margin before it ran (runs/t07_hold_repair_replay.rst). REPLAY_LEVEL
 # picks the level (the top by default), and REPLAY_SPLIT=1 runs the repair as a setup call and a hold call,
-# with the slack between them. REPLAY_PADDING=0 turns off the repair's padding of endpoints that meet the
-# margin (tools/README.rst). It reads the layout that the build holds and lays nothing out again, so it
-# needs only the tree-stage files.
+# with the slack between them. The level's HOLD_REPAIR_PADDING decides whether the repair pads endpoints that
+# meet the margin (tools/README.rst), as in the layout: HOLD_REPAIR_PADDING=1 on the command line replays with
+# padding, and REPLAY_PADDING=0 turns it off where the settings keep it. It reads the layout that the build
+# holds and lays nothing out again, so it needs only the tree-stage files.
 REPLAY_LEVEL ?= moab_pbuf
 REPLAY_SPLIT ?= 0
 REPLAY_PADDING ?= 1

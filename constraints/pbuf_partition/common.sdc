@@ -34,10 +34,11 @@ set core [at_mean_arrival clk]
 set half [expr {0.5 * $clk_period}]
 
 # spine commands and the column reset
-# They arrive no earlier than 30 ps, below the 45 ps of the spine route at FF. Scan shift counts them from 0.
+# They arrive no earlier than 30 ps, below the 45 ps of the spine route at FF, in scan shift too, where the
+# same spine registers launch them on the same tree.
 set commands [get_ports {rst_n wcmd_* rcmd_*}]
 set_input_delay {*}$core -max [expr {max(600, $half)}] $commands
-set_input_delay {*}$core -min [expr {$clk_period > 1000 ? 0 : 30}] $commands
+set_input_delay {*}$core -min 30 $commands
 
 # read return, refill and self-test result
 set returns [get_ports {rret_* refill_* mbist_done mbist_fail}]
@@ -46,9 +47,13 @@ set_output_delay {*}$core -min 0 $returns
 
 # lane
 set_input_delay {*}$core -max [expr {max(550, $half)}] [get_ports {pt_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {pt_in[*]}]
 set_output_delay {*}$core -max [expr {max(550, $half)}] [get_ports {pt_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {pt_out[*]}]
+# Between abutted copies a lane runs from pt_out straight into the next copy's pt_in, with no cell at the top
+# to repair it, so its hold is budgeted as a pair. pt_out holds its data at least 20 ps past the reference
+# edge (73 ps at FF in run t08), and pt_in counts on that less the 12 ps by which the clock arrival check lets
+# the capturing copy's clk pin trail the launching copy's.
+set_output_delay {*}$core -min -20 [get_ports {pt_out[*]}]
+set_input_delay {*}$core -min 8 [get_ports {pt_in[*]}]
 
 # test ports
 set test_in [get_ports {test_mode scan_en scan_in[*] mbist_en}]

@@ -66,14 +66,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The partition's mean register clock arrival at the slow corner, in ps, as its view session logged it
 export PARTITION_CLOCK_INSERTION ?= $(shell sed -n 's/.*SS: mean register clock arrival \([0-9.]*\) ps.*/\1/p' \
     $(PARTITION_VIEWS)/views_SS.log 2>/dev/null)
-# Hold is repaired with 11 ps in hand, the drift of hold slack from global route to sign-off. The worst hold
-# slack fell 6.6 ps in run r3, 6.1 ps in r2 and 10.2 ps in trial e2 of t05, and 99% of the top's endpoints
-# within 40 ps of hold lost at most 7.9, 7.4 and 10.5 ps (run t06). The captures inside the partitions take
-# a margin of their own in the layout constraints. The tail is on scan shift paths: in run r4 the links
-# from the spine's gated registers into a scan input lost up to 20.6 ps, and every other endpoint within
-# 40 ps at most 10.7 ps (run t07). The repair's surplus held those links at +6.5 ps or more at sign-off;
-# they have no margin of their own here.
-export HOLD_SLACK_MARGIN      = 11
+# Without padding every repaired endpoint ends at the margin, so the margin must cover the fall of hold slack
+# from global route to sign-off. On the first unpadded layout (run t08, trial a) the largest fall of any
+# endpoint within 40 ps was 15.4 ps, on a write data input, with 14.0 ps on a scan link and 10.3 ps at a
+# partition's pin, which no longer takes a margin of its own. The largest falls depend on where the tree puts
+# the clock gates: 20.9 ps in trial i, and 20.6 ps on scan links in run r4. Run t08 lists that tail as open.
+export HOLD_SLACK_MARGIN      = 16
+# Both hold repairs (tree stage, global route) bring missing endpoints to the margin and pad no other
+# endpoint (flow/common/hold_repair_padding.tcl).
+export HOLD_REPAIR_PADDING   ?= 0
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/pre_global_route.tcl
 # Trial t07: after global route, take out the hold buffers that the repair gave to paths which keep the
 # margin without them (post_global_route.tcl). Off in release 1.2.
 export HOLD_BUFFER_TRIM      ?= 0

@@ -70,6 +70,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
+source [file join [file dirname [info script]] .. common hold_repair_padding.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -50,13 +50,22 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_SDC          = $(PROJECT_DIR)/constraints/pbuf_partition/flow.sdc
 
-# Flat timing across the levels reads hold inside the partition 4 to 6 ps worse than here.
+# Every hold repair (tree stage, global route, routed) brings missing endpoints to its margin and pads no
+# other endpoint (flow/common/hold_repair_padding.tcl).
+export HOLD_REPAIR_PADDING ?= 0
+# The routed repair follows and takes every endpoint that falls below its own margin, so this margin only
+# sets how much of the work is done before routing. No margin at global route could cover the fall to the
+# routed layout: lanes lost up to 38.4 ps there in run r4, 31.1 ps of it in the wire estimate (run t08).
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/pre_global_route.tcl
+# The routed repair's hold margin, in ps (post_detail_route.tcl). From this repair's own timing to sign-off,
+# the largest fall of any endpoint within 40 ps was 3.5 ps in run r4, and flat timing took at most 0.3 ps
+# from the endpoints that the partition alone times in context (run t08), so 8 ps leaves over 4 ps in hand.
+export ROUTED_HOLD_MARGIN   ?= 8
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_detail_route.tcl
 
 # A clean route closes within ten rounds, so a route still open after twenty is stopped.

@@ -106,6 +106,7 @@ detailed_placement
 source [file join [file dirname [info script]] tree_constraints.tcl]
 
 # TIMING REPAIR
+source [file join [file dirname [info script]] .. common hold_repair_padding.tcl]
 # The SRAM buffers load the branch nets that drive them, so the tree is evened out again first.
 estimate_parasitics -placement
 repair_clock_tree

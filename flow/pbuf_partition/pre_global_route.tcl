@@ -5,3 +5,5 @@
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.05
+
+source [file join [file dirname [info script]] .. common hold_repair_padding.tcl]

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
-# SCAN SHIFT HOLD
-# Scan shift counts the spine commands from 0 rather than 30 ps, so their hold is repaired against 0 in
-# the one netlist that serves every mode.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {rst_n wcmd_* rcmd_*}]
+# MBIST HOLD
+# mbist_en is left free in the repairs after the tree, so that hold repair sees the MBIST engines' paths into
+# the SRAMs beside traffic's. Without the repair's padding nothing else would give those paths their hold.
+unset_case_analysis [get_ports mbist_en]
