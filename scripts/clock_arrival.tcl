@@ -2,10 +2,11 @@
 # budgets count from the mean arrival at the clock's registers, and that mean is taken as L.
 set window_ps 30.0
 
-# Each copy's clk pin within 15 ps of its target, and a lane's capturing copy at most 12 ps behind the launching
-# one, which the partition's lane budget allows for (runs r4 and t07 reached 13.0 and 11.7 ps)
+# Each copy's clk pin within 15 ps of its target (runs r4 and t07 reached 13.0 ps), and a lane's capturing copy
+# at most 20 ps behind the launching one, the 20 ps that the partition's pt_out holds beyond the 0 ps that its
+# pt_in counts on
 set pin_bound_ps 15.0
-set pair_bound_ps 12.0
+set pair_bound_ps 20.0
 
 proc picoseconds { value } {
   return [expr { [sta::time_ui_sta $value] * 1e12 }]

@@ -61,7 +61,7 @@ chain() {
 variant() {
   work="$scratch/$1"
   top="$work/moab_pbuf"
-  late_cell=$2 delay=$3
+  late_cell=$2 delay=$3 top_length=${TOP_LENGTH:-6}
   shift 3
   mkdir -p "$top/layout" "$top/parasitics"
   : > "$work/wires.v"
@@ -80,7 +80,7 @@ variant() {
     esac
   done
 
-  chain u_top_delay BUFx2_ASAP7_75t_R clk clk_top 6
+  chain u_top_delay BUFx2_ASAP7_75t_R clk clk_top "$top_length"
   if [ "$delay" -gt 0 ]; then
     on_port="$on_port u_late_delay_1:A"
     chain u_late_delay "$late_cell" clk clk_late "$delay"
@@ -94,7 +94,7 @@ variant() {
     "$fixture/levels/moab_pbuf/parasitics/FF.spef" > "$top/parasitics/FF.spef"
   spef_net clk clk $on_port >> "$top/parasitics/FF.spef"
   cat "$work/nets.spef" >> "$top/parasitics/FF.spef"
-  spef_net clk_top "u_top_delay_6:Y" u_spine:CLK u_return:CLK >> "$top/parasitics/FF.spef"
+  spef_net clk_top "u_top_delay_$top_length:Y" u_spine:CLK u_return:CLK >> "$top/parasitics/FF.spef"
   [ "$delay" -eq 0 ] || spef_net clk_late "u_late_delay_$delay:Y" $late >> "$top/parasitics/FF.spef"
 }
 
@@ -128,13 +128,14 @@ grep -q '^pass  u_part_0         clk         2 registers ' "$scratch/pin_late.lo
 grep -q '^func	FF	u_part_0	.*	30	pass	15	fail$' "$scratch/pin_late/session/partition_clock_pins.tsv"
 
 # CAPTURE LATE ON A LANE
-# The copies behind u_part_4 in its row share one buffer. Every pin stays within the pin bound, while u_part_5
-# captures the lane from u_part_4 one buffer late.
-variant pair_late BUFx3_ASAP7_75t_R 1 u_part_5 u_part_6 u_part_7
+# The copies behind u_part_4 in its row share one slow buffer, and the top's registers take two more, which
+# keeps L between the rows. u_part_5 captures the lane from u_part_4 more than the budget's 20 ps late, and the
+# pins of the late copies lie beyond the pin bound as well, since a pin bound of 15 ps each way admits a pair
+# difference of up to 30 ps only at the very edges.
+TOP_LENGTH=8 variant pair_late HB1xp67_ASAP7_75t_SL 1 u_part_5 u_part_6 u_part_7
 check pair_late
 [ "$status" -eq 1 ]
-[ "$(grep -c '^FAIL' "$scratch/pair_late.log")" -eq 1 ]
-grep -q '^FAIL  u_part_5            1 lanes from u_part_4  clk pin later by  +[0-9.]* ps  at most 12 ps$' "$scratch/pair_late.log"
-[ "$(grep -c '^pass  u_part_[0-7]         pin bound ' "$scratch/pair_late.log")" -eq 8 ]
-grep -q '^func	FF	u_part_4	u_part_5	1	.*	12	fail$' "$scratch/pair_late/session/partition_clock_pairs.tsv"
+grep -q '^FAIL  u_part_5            1 lanes from u_part_4  clk pin later by  +2[0-9]\.[0-9] ps  at most 20 ps$' "$scratch/pair_late.log"
+grep -q '^pass  u_part_6            1 lanes from u_part_5  clk pin later by ' "$scratch/pair_late.log"
+grep -q '^func	FF	u_part_4	u_part_5	1	.*	20	fail$' "$scratch/pair_late/session/partition_clock_pairs.tsv"
 echo "clock_arrival_pin_offset: the pin and lane bounds failed as they must"
