@@ -7,7 +7,8 @@ concrete cases through it, and each fault was kept only with a case that
 shows it (R1 to R12). A second reading of the plan found three more cases
 (S1 to S3), and a reading of release 1.0 as a chip integrator reads it found
 two (T1, T2). The plan of release 1.2, which recovers the top's hold, area and
-power, was read in the same way and gave five (U1 to U5). Each fix below is now part of the design specification or the
+power, was read in the same way and gave five (U1 to U5), and so was the plan of release 1.3, which repairs
+hold without padding (V1 to V5). Each fix below is now part of the design specification or the
 interface specification. The last column names the testbench run, layout
 check or script that covers the case.
 
@@ -242,3 +243,51 @@ check or script that covers the case.
        by class, in every mode at SS and FF, and the margin at the partitions'
        pins is set from its worst copy.
      - view timing check, with its failing case (one hold arc moved by 6 ps)
+   * - V1
+     - With the repair's padding off, every repaired endpoint ends at the
+       margin, so the margin alone must cover the largest fall of any single
+       endpoint. The top's 11 ps was set from a 99th percentile.
+     - serious
+     - Each hold margin is set from the largest fall within 40 ps of its kind,
+       measured on the first unpadded layout, and the flow settings name the
+       run and the figure. Falls that the margin does not cover are listed.
+     - drift tables of run t08 (``scripts/hold_buffer_classes.py drift``);
+       the top's 16 ps leaves 20.9 ps of trial i uncovered, listed as open
+   * - V2
+     - Between abutted copies a lane runs from ``pt_out`` into the next copy's
+       ``pt_in`` with no cell at the top, so the top can't repair it. A larger
+       minimum delay at ``pt_in`` is safe only if ``pt_out`` guarantees it,
+       and skewing the lane registers gains nothing, since each both captures
+       ``pt_in`` and launches ``pt_out``.
+     - serious
+     - The lanes are budgeted as a pair: ``pt_out`` holds 20 ps, ``pt_in``
+       counts on 0 ps, as the specification's input budget asks, and a
+       capturing copy may trail the launching one by up to 20 ps.
+     - partition sign-off of run t08 (``pt_out`` hold at 73 ps without a
+       cell), clock arrival lane bound with its failing case
+   * - V3
+     - The partition's allowance for its context depends on where the top's
+       tree puts each copy's ``clk`` pin, and this release changes the top's
+       tree.
+     - moderate
+     - Each pin is bounded within 15 ps of its target and each lane's
+       capturing copy within 20 ps of the launching one, on every layout.
+     - clock arrival script and ``tests/cases/clock_arrival_pin_offset``;
+       trials a, c and i of run t08
+   * - V4
+     - The in-context arrival at inputs that the top drives includes the top's
+       own hold buffers, which this release removes, so it can't set a
+       partition's minimum input delay.
+     - moderate
+     - The spine commands' minimum is raised only to the 30 ps that the spine
+       route's cells and wires give (45 ps at FF), in scan shift as in
+       traffic, and the repair that this moves into the top is counted.
+     - partition trial f and top trials i and j of run t08
+   * - V5
+     - The flow's constraints hold ``mbist_en`` at 0, so no repair times the
+       MBIST paths, and without padding a buffer after the MBIST mux that an
+       ``mbist`` path needs looks unneeded.
+     - serious
+     - Both levels leave ``mbist_en`` free in their repairs, which time the
+       MBIST and the traffic paths together.
+     - sign-off slack and flat timing in ``mbist`` of run t08

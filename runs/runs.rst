@@ -187,3 +187,15 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 8,503 M4.W.3 markers on SRAM pins (e2)
      - 4,596.3 (top, e2)
      - :doc:`t07_hold_repair_replay`
+   * - t08
+     - both
+     - hold repair without padding in every step of both levels; partition trials a, c, f and top trials a
+       to j judged with sign-off's slack and electrical; the development layout recorded with every check but
+       drc (partition 27 passed; top 27 passed, levels failed on the partition's partial report); not released
+     - +29.5 (sign-off, top); partition +125.9
+     - 0
+     - +8.9 (sign-off, top); partition +8.1; flat +7.3
+     - n/a
+     - not run
+     - 4,729.5 (top), 1,876.3 (partition)
+     - :doc:`t08_hold_at_cause`

@@ -4,33 +4,33 @@ moab_pbuf,bench_idle_read_latency,13
 moab_pbuf,bench_window_end_ns,8395
 moab_pbuf,bench_window_start_ns,2395
 moab_pbuf,bench_write_read_pct,100
-moab_pbuf,cell_area_um2,4699.31
+moab_pbuf,cell_area_um2,4729.47
 moab_pbuf,core_area_um2,292381
 moab_pbuf,die_area_um2,292381
-moab_pbuf,excepted_endpoints,1786
+moab_pbuf,excepted_endpoints,1788
 moab_pbuf,exceptions,11
-moab_pbuf,hold_slack_ns,0.006469
+moab_pbuf,hold_slack_ns,0.008886
 moab_pbuf,max_delays_ns,1
 moab_pbuf,period_ns,1
-moab_pbuf,power_mw,588.654
-moab_pbuf,setup_slack_ns,0.049507
-moab_pbuf,synth_cells,18534
-moab_pbuf,timed_endpoints,63925
-moab_pbuf,wire_length_um,909335
+moab_pbuf,power_mw,587.112
+moab_pbuf,setup_slack_ns,0.029455
+moab_pbuf,synth_cells,18559
+moab_pbuf,timed_endpoints,63926
+moab_pbuf,wire_length_um,911733
 pbuf_partition,bench_cycles,9078
 pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395
 pbuf_partition,bench_window_start_ns,2395
 pbuf_partition,bench_write_read_pct,100
-pbuf_partition,cell_area_um2,1999.01
+pbuf_partition,cell_area_um2,1876.34
 pbuf_partition,core_area_um2,21828.3
 pbuf_partition,die_area_um2,22500
 pbuf_partition,excepted_endpoints,0
 pbuf_partition,exceptions,5
-pbuf_partition,hold_slack_ns,0.019137
+pbuf_partition,hold_slack_ns,0.008105
 pbuf_partition,period_ns,1
-pbuf_partition,power_mw,70.3557
-pbuf_partition,setup_slack_ns,0.106419
+pbuf_partition,power_mw,70.0919
+pbuf_partition,setup_slack_ns,0.125867
 pbuf_partition,synth_cells,7935
 pbuf_partition,timed_endpoints,25961
-pbuf_partition,wire_length_um,327943
+pbuf_partition,wire_length_um,326862

@@ -53,6 +53,42 @@ at 70.35 mW with `pt_out` loaded by its own `pt_in` pin (20 fF) instead of 25 fF
 counts once on both sides, as it does now that the wire belongs to the receiving copy. The IR drop for each
 rail of each placement is in the integration notes, section Power.
 
+## Development after release 1.2
+
+The flow on `main` no longer builds release 1.2's layout. Run t08 (`runs/t08_hold_at_cause.rst`) turned off
+the router's padding in every hold repair of both levels, set each hold margin from measured falls of hold
+slack, budgeted the lanes between abutted copies as a pair, counted the spine commands from 30 ps in scan
+shift as in traffic, and let the repairs time the MBIST paths. Its development layout, built from commit
+cba8156 and recorded with every sign-off check but drc (`runs/signoff.csv`), against release 1.2:
+
+| Figure | Release 1.2 (r4) | Run t08 |
+|---|---|---|
+| Hold buffers, each partition copy | 2,336 | 580 |
+| Hold buffers, top | 3,885 | 3,674 |
+| Hold buffers, block | 22,573 | 8,314 |
+| Block standard-cell area | 20,691.4 um2 | 19,739.9 um2 (4,729.5 + 8 x 1,876.3) |
+| Block power at the workload | 588.7 mW (top's own cells 25.8) | 587.1 mW (top's own cells 26.4, each copy 70.09) |
+| Cells placed, all levels | 147,735 | 133,716 (35,260 + 8 x 12,307) |
+| Setup and hold at sign-off, partition | +106.4 / +19.1 ps | +125.9 / +8.1 ps |
+| Setup and hold at sign-off, top | +49.5 / +6.5 ps | +29.5 / +8.9 ps |
+| Flat timing, setup at SS / hold at FF | +48.3 / +6.5 ps | +28.5 / +7.3 ps |
+| Arrival target L at SS / FF | 506.2 / 313.6 ps | 527.1 / 325.9 ps |
+
+The partition's record run passed its 27 checks, drc not run. The top's passed 27 and failed `levels`
+alone, because the partition's report is partial. Flat timing, the views against flat timing (0.7 ps at
+worst), the clock arrival checks, IR, SLVT, scan and the four-state check passed on these runs. Release 1.3
+is not yet rebuilt from a clean checkout, its release runs and hand-off were not run, and neither was drc
+on these layouts. Open from run t08:
+
+- The top repairs hold to 16 ps, the largest fall from global route to sign-off on its first unpadded
+  layout. Other layouts fell further (20.9 ps in trial i, 20.6 ps on scan links in r4), so the margin does
+  not cover every layout, and the scan links have no margin of their own. The cause was found: the
+  global-route estimate prices the tree on lower layers than detailed routing uses, and a clock gate far from
+  its driver adds a long wire that it prices the same way. The estimate changes that removed the tail (trials
+  c and e) broke setup or the clock arrival window, and are not in the flow.
+- L moved by 20.9 ps at SS and 12.3 ps at FF, more than the 5 ps that release 1.2 held. Release 1.3 must give
+  the new target as an interface change, with the standalone constraints written from it.
+
 ## Closed and open
 
 Closed: timing at both levels in every mode and corner and flat across the hierarchy, the views against
@@ -75,20 +111,8 @@ Open, each with its row in `signoff/pending`:
 
 Also open, without a pending row:
 
-- The layout's hold repair at global route buffers paths that already meet its margin. A replay of run r4's
-  step (`make hold-repair-replay`, same database as r4) finds 1,605 of its 2,379 new hold buffers on paths
-  that met 11 ps at both corners just before it ran, among them all 271 on the read return, whose paths
-  hold no cell (`runs/t07_hold_repair_replay.rst`). The partition's step gives 441 of its 808 new hold
-  buffers to such paths, in each of the eight copies. The cause is the router's hold repair, which by
-  default keeps slack in hand where the margin is already met; without that padding the replays add 485
-  and 308 buffers instead of 2,382 and 808 (`tools/README.rst`). A trim after global route
-  (`HOLD_BUFFER_TRIM=1`, trial t07 e2) removes 1,297 of r4's 3,885 hold buffers with sign-off's setup at
-  +51.2 ps and hold at +7.5 ps, 103.0 um2 less cell area and 0.38 mW less power; its whole sign-off (not a
-  release run) is open on the drc tool row alone, besides the record, which holds r4's area. The trim is off
-  in this release, since turning it on needs a clean rebuild, both release runs and a release record.
-- Hold slack into scan inputs falls by up to 20.6 ps from global route to sign-off (run r4), against 10.7 ps
-  for every other endpoint within 40 ps and the layout's 11 ps margin. In r4 the repair's surplus covers
-  these links (worst +6.5 ps at sign-off); they have no margin of their own (`runs/t07_hold_repair_replay.rst`).
+- In release 1.2 the layout's hold repairs pad paths that already meet their margin (run t07). Run t08
+  removes that padding on `main`; see Development after release 1.2 above.
 - The arrival target L moved with the partition's shorter tree (506.2, 382.8 and 313.6 ps at SS, TT and FF
   against 535.5, 406.2 and 333.1 ps), an interface change given in the integration and release notes.
 
