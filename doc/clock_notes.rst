@@ -12,27 +12,32 @@ tree and arrival target). Each partition's ``clk`` pin is reached at L less the
 partition's insertion delay I_p, so that the partition's flops arrive at L as
 well. The port budgets count from the mean arrival that the constraints find
 when the block is timed with its partitions as views, which sees only the top's
-own registers (506.2 ps at SS, 382.8 ps at TT and 313.6 ps at FF in run r4's
-sign-off, release 1.2; 535.5, 406.2 and 333.1 ps in run t04's). That reference
-lies within 1 ps of the clock arrival script's L in run r4, and both figures are
-given in the integration notes.
+own registers: 522.1 ps at SS, 393.1 ps at TT and 320.0 ps at FF in run r5's
+sign-off, release 1.3 (506.2, 382.8 and 313.6 ps in run r4's, release 1.2).
+The clock arrival script's L, the mean over every register of the block with
+the partitions' flops, is 527.1 ps at SS and 325.9 ps at FF in run r5, 5.0 and
+5.9 ps later, since the partitions' flops now arrive on average later than the
+top's own registers (in run r4 the two lay within 1 ps). Both figures are given
+in the integration notes.
 
-Release 1.2 placed the partition's input buffers at their pins, and its tree
-came out one level shorter (path depth 5 to 6). Its mean register arrival is
-206.6 ps at SS and 121.6 ps at FF (258.2 and 146.2 ps in run r3), so the top
-no longer leads the partition pins by the longer tree, and L fell with it.
+Release 1.3 kept the partition's tree (mean register arrival 206.6 ps at SS
+and 121.8 ps at FF, 206.6 and 121.6 ps in run r4), and its top repairs hold
+without padding. The top's tree came out longer: the tree step's placement
+estimate set L at 563.9 ps at SS, against 545.5 ps in run r4, and the
+extracted L moved by +16.0 ps at SS, +10.3 ps at TT and +6.4 ps at FF from
+release 1.2, an interface change.
 
 
 Arrival target
 ==============
 
-The figures below come from run r4 (``make clock-arrival`` on the top's final
+The figures below come from run r5 (``make clock-arrival`` on the top's final
 netlist and sign-off parasitics, one session for each corner, with both levels'
 netlists and parasitics read flat). Arrivals are taken midway between early and
 late, with the 5 % derates of the constraints, in ``func`` mode. The typical
 corner was not measured. The tables of this section and the next are generated:
 ``make clock-notes-tables`` writes them with ``scripts/clock_notes_tables.py``
-from that script's output, and they were pasted here from run r4's.
+from that script's output, and they were pasted here from run r5's.
 
 .. list-table::
    :header-rows: 1
@@ -48,56 +53,56 @@ from that script's output, and they were pasted here from run r4's.
    * - top spine
      - ``clk``
      - SS
-     - 506.5
+     - 527.1
      - 2,430
-     - 491.7
-     - 518.1
-     - 14.8
+     - 504.9
+     - 541.7
+     - 22.2
    * - top port registers
      - ``clk``
      - SS
-     - 506.5
+     - 527.1
      - 883
-     - 491.7
-     - 511.2
-     - 14.8
+     - 508.8
+     - 538.0
+     - 18.3
    * - register port
      - ``reg_clk``
      - SS
-     - 66.4
+     - 69.6
      - 83
-     - 66.0
-     - 66.8
-     - 0.4
+     - 69.2
+     - 70.0
+     - 0.5
    * - top spine
      - ``clk``
      - FF
-     - 313.6
+     - 325.9
      - 2,430
-     - 299.4
-     - 322.8
-     - 14.2
+     - 304.5
+     - 332.1
+     - 21.4
    * - top port registers
      - ``clk``
      - FF
-     - 313.6
+     - 325.9
      - 883
-     - 301.5
-     - 318.4
-     - 12.1
+     - 311.5
+     - 330.2
+     - 14.3
    * - register port
      - ``reg_clk``
      - FF
-     - 38.0
+     - 39.2
      - 83
-     - 37.4
-     - 38.4
+     - 38.7
+     - 39.7
      - 0.5
 
-The skew of ``clk`` over the top's spine registers is 26.4 ps at SS and 23.5 ps
-at FF. The 883 port registers of the top lie within 14.8 ps of L, against the
-specification's 30 ps. In the ``scan_shift`` mode the partitions' flops lie up
-to 20.1 ps from L at SS (``u_part_2``), 0.1 ps more than in ``func``.
+The skew of ``clk`` over the top's spine registers is 36.8 ps at SS and 27.7 ps
+at FF. The 883 port registers of the top lie within 18.3 ps of the script's L,
+against the specification's 30 ps. In the ``scan_shift`` mode the partitions'
+flops lie up to 23.1 ps from L at SS (``u_part_1``), which is the block's worst.
 
 
 Partition clock pins
@@ -105,9 +110,9 @@ Partition clock pins
 
 The partition's insertion delay I_p is its mean register clock arrival behind
 its ``clk`` pin, which the partition's view session records with each view:
-206.6 ps at SS and 121.6 ps at FF. In the top, with the wire into the pin, the
-measured I_p is 208.2 to 208.3 ps at SS and 122.9 ps at FF. The pin target is
-L - I_p.
+206.6 ps at SS and 121.8 ps at FF. In the top, with the wire into the pin, the
+measured I_p is 208.5 to 209.5 ps at SS and 123.5 to 123.8 ps at FF. The pin
+target is L - I_p, with the script's L.
 
 .. list-table::
    :header-rows: 1
@@ -120,74 +125,80 @@ L - I_p.
      - From its target (ps)
      - Flops at FF, worst from L (ps)
    * - ``u_part_0``
-     - 298.1
-     - -0.2
-     - 8.0
-     - 193.6
-     - +2.9
-     - 6.5
-   * - ``u_part_1``
-     - 298.5
+     - 318.0
      - +0.3
-     - 8.4
-     - 193.6
-     - +2.9
-     - 6.5
-   * - ``u_part_2``
-     - 285.4
-     - -12.9
-     - 20.0
-     - 180.6
-     - -10.1
-     - 13.6
-   * - ``u_part_3``
-     - 296.3
-     - -1.9
-     - 9.0
-     - 192.3
-     - +1.6
-     - 5.2
-   * - ``u_part_4``
-     - 298.0
-     - -0.3
-     - 7.9
-     - 193.5
-     - +2.8
-     - 6.4
-   * - ``u_part_5``
-     - 298.4
-     - +0.2
-     - 8.3
-     - 187.3
-     - -3.3
-     - 6.8
-   * - ``u_part_6``
-     - 294.0
-     - -4.2
-     - 11.3
-     - 189.9
-     - -0.8
+     - 8.7
+     - 202.3
+     - +0.3
      - 4.2
+   * - ``u_part_1``
+     - 323.1
+     - +4.4
+     - 12.8
+     - 207.4
+     - +5.0
+     - 8.9
+   * - ``u_part_2``
+     - 306.5
+     - -12.1
+     - 20.1
+     - 194.0
+     - -8.4
+     - 12.3
+   * - ``u_part_3``
+     - 316.9
+     - -0.8
+     - 8.8
+     - 206.1
+     - +4.0
+     - 7.9
+   * - ``u_part_4``
+     - 321.6
+     - +3.0
+     - 11.3
+     - 206.6
+     - +4.3
+     - 8.2
+   * - ``u_part_5``
+     - 317.6
+     - -1.0
+     - 8.9
+     - 202.9
+     - +0.5
+     - 4.4
+   * - ``u_part_6``
+     - 315.4
+     - -2.3
+     - 10.2
+     - 204.5
+     - +2.5
+     - 6.4
    * - ``u_part_7``
-     - 295.0
-     - -3.3
-     - 10.3
-     - 190.8
-     - +0.2
-     - 3.7
+     - 314.3
+     - -3.5
+     - 11.4
+     - 203.4
+     - +1.4
+     - 5.3
 
-Every copy has its flops within 20.0 ps of L at SS and 13.6 ps at FF in
+Every copy has its flops within 20.1 ps of L at SS and 12.3 ps at FF in
 ``func``, against the 30 ps of the specification, and every pin lies within
-12.9 ps of its target. The pin of ``u_part_2`` is the earliest at both corners,
-as it was in the tree step's placement estimate (297.6 ps before its buffer,
-against 303.4 to 308.8 ps for the other copies). Each pin takes one delay
-buffer in run r4 (none in run t04). In run t03 the tree step gave ``u_part_5`` one, from placement
-estimates, and its pin landed 25.4 ps late (38.0 ps for its flops). A late
-capture takes hold margin from the spine into the partitions' input registers
-(review finding R12). The top's timer sees this through the views, and the
-layout constraints give captures at the partitions' ``clk`` pins 3 ps more hold
-uncertainty than the rest (25 ps up to release 1.1), for the pins' measured
-drift from global route to sign-off (``runs/t06_hold_area_power.rst``).
+12.1 ps of its target. ``scripts/clock_arrival.tcl`` fails a layout in which a
+pin lies more than 15 ps from its target, the bound from which the partition
+takes its allowance for its context, or in which a copy that captures a lane
+is clocked more than 20 ps after the copy that launches it, the 20 ps that the
+partition's ``pt_out`` holds beyond what its ``pt_in`` counts on. In run r5 the
+largest such lag is 12.0 ps (``u_part_2`` to ``u_part_3`` at FF). The pin of
+``u_part_2`` is the earliest at both corners, as in run r4. Each pin takes one
+delay buffer in run r5, as in run r4. In run t03 the tree step gave ``u_part_5``
+one, from placement estimates, and its pin landed 25.4 ps late (38.0 ps for its
+flops). A late capture takes hold margin from the spine into the partitions'
+input registers (review finding R12). The top's timer sees this through the
+views. Up to release 1.2 the layout constraints gave captures at the
+partitions' ``clk`` pins more hold uncertainty than the rest (3 ps in release
+1.2, 25 ps before); release 1.3 gives them none, since the pins' largest fall
+of hold slack from global route to sign-off, 10.3 ps on the first unpadded
+layout of run t08, lies under the top's 16 ps margin.
 
 
 How the trees are built
@@ -204,16 +215,18 @@ How the trees are built
   of it, beside it in the spine, while a ``BUFx2`` or ``BUFx4`` brings the pin
   nearer L - I_p without making it late. Routing moves every pin later against
   its target than this estimate, so a buffer that overshoots here lands later
-  still. The buffers are kept out of later repair. In run r4 every pin takes one
-(a ``BUFx2`` or ``BUFx4``), and the estimate then put the pins 6 to 19 ps ahead
-of their target of 338.9 ps; in run t04 no pin took one.
+  still. The buffers are kept out of later repair. In run r5 every pin takes
+  one, and the estimate then put the pins 2 to 17 ps
+  ahead of their target of 357.3 ps at SS; in run t04 no pin took one.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- The extracted layout reads L 39 ps earlier than the placement estimates did
-  (506.5 against 545.5 ps at SS in run r4; 546.3 against 584.7 ps in run t04)
-  and the pins 34 to 38 ps earlier (22 to 42 ps in run t04). In run t04,
-  global-route estimates read the whole tree about 40 ps later than extraction;
-  run r4 did not measure this. The figures here are the extracted ones.
+- The extracted layout reads L 37 ps earlier than the placement estimates did
+  (527.1 against 563.9 ps at SS in run r5; 506.5 against 545.5 ps in run r4)
+  and the pins 25 to 41 ps earlier. At global route the estimate reads every
+  register's clock later still: 45 to 65 ps later than extraction on run r4's
+  layout (run t08), since it prices the tree's global routes on M4 and M5,
+  where detailed routing lays the trunks on M6 and M7, and about 40 ps in run
+  t04. The figures here are the extracted ones.
 
 ``scan_en`` is buffered as a high-fanout net that drives the ``clk`` registers'
 enables, the clock gates' test enables and the partitions' ``scan_en`` pins.
@@ -226,10 +239,9 @@ sign-off mode leaves both free.
 Run
 ===
 
-The figures come from run r4, the clean rebuild of release 1.2
-(``runs/r4_release.rst``): the top laid out through the flow in
-``flow/moab_pbuf`` with the partition's views and GDS of the same run. The
-flow's own timer reads +43.1 ps of setup and +7.1 ps of hold slack on that
-layout, and sign-off reads +49.5 ps and +6.5 ps. The tree step's estimates are
-from the layout log of run r4 (messages FLW-0913). Earlier runs' figures stand
-where a sentence names them.
+The figures come from run r5, the clean rebuild of release 1.3
+(``runs/r5_release.rst``): the top laid out through the flow in
+``flow/moab_pbuf`` with the partition's views and GDS of the same run. Sign-off
+reads +29.5 ps of setup and +8.9 ps of hold on that layout. The tree step's
+estimates are from the layout log of run r5 (messages FLW-0913). Earlier runs'
+figures stand where a sentence names them.

@@ -9,10 +9,9 @@ runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
 specification, sections Floorplan and Power grid. The figures below come from
-run r4, the clean rebuild of release 1.2, except where a section names another
-run. Release 1.2 changed the partition's layout (its input buffers at their
-pins) and the top's clock tree and hold buffers, and the arrival target with
-them.
+run r5, the clean rebuild of release 1.3, except where a section names another
+run. Release 1.3 changed the hold repair of both levels and the top's clock
+tree, and the arrival target with them (section Clocks and arrival target).
 
 
 Outline
@@ -74,28 +73,30 @@ specification, section Clock tree and arrival target). ``reg_clk`` has its own.
 ===========  ======  ===========  ==============================
 Clock        Corner  Target (ps)  Clock arrival script (ps)
 ===========  ======  ===========  ==============================
-``clk``      SS      506.2        506.5
-``clk``      TT      382.8        not measured
-``clk``      FF      313.6        313.6
-``reg_clk``  SS      66.4         66.4
-``reg_clk``  TT      48.3         not measured
-``reg_clk``  FF      38.0         38.0
+``clk``      SS      522.1        527.1
+``clk``      TT      393.1        not measured
+``clk``      FF      320.0        325.9
+``reg_clk``  SS      69.6         69.6
+``reg_clk``  TT      50.2         not measured
+``reg_clk``  FF      39.2         39.2
 ===========  ======  ===========  ==============================
 
 The target column is the mean register clock arrival that the sign-off of run
-r4 (release 1.2) measured in each corner, the same in all three modes, and
-every port delay counts from it. The last column is the clock arrival script
-of the same run, over the top's own registers, at SS and FF only. Every
-register of the block, the partitions' flops included, lies within 20.1 ps of
-it at SS and 14.2 ps at FF, and the top's 883 port registers within 14.8 ps
-and 12.1 ps (Moab-PBUF top clock notes, section Arrival target).
+r5 (release 1.3) measured in each corner over the top's own registers, the
+same in all three modes, and every port delay counts from it. The last column
+is the clock arrival script of the same run, the mean over every register of
+the block with the partitions' flops, at SS and FF only; it lies 5.0 and 5.9 ps
+later, since the partitions' flops arrive on average later than the top's own
+registers. Every register of the block lies within 23.1 ps of the script's
+figure at SS and 21.4 ps at FF, and the top's 883 port registers within
+18.3 ps and 14.3 ps (Moab-PBUF top clock notes, section Arrival target).
 
-Release 1.2 changes these figures. Release 1.1 gave 535.5, 406.2 and 333.1 ps
-(run t04). The partition's own tree is now one level shorter (mean register
-arrival 206.6 ps at SS against 258.2 ps), so the top no longer leads the
-partitions' pins by the longer tree, and L fell by 29.3, 23.4 and 19.5 ps.
-The chip's tree must balance the neighbours' registers to the new L, and the
-standalone constraints of ``make handoff`` carry it.
+Release 1.3 changes these figures, an interface change. Release 1.2 gave 506.2,
+382.8 and 313.6 ps (run r4), and release 1.1 535.5, 406.2 and 333.1 ps (run
+t04). The partition's tree is that of release 1.2, and the top's tree came out
+longer, so L rose by 16.0, 10.3 and 6.4 ps, and ``reg_clk``'s by 3.2, 1.8 and
+1.2 ps. The chip's tree must balance the neighbours' registers to the new L,
+and the standalone constraints of ``make handoff`` carry it.
 
 Each port delay counts from a reference clock edge that reaches the neighbour's
 register L after the edge at the block's ``clk`` pin. An input budget is the
@@ -146,9 +147,9 @@ out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
 ns from the pin to the synchronizers, and they have no hold check. The test
 inputs are constant by case analysis in the modes that do not use them. At the
-sign-off of run r4 the block met every budget with a worst setup slack of
-+49.5 ps and a worst hold slack of +6.5 ps over every mode and corner. Flat
-timing of both levels gives +48.3 ps and +6.5 ps.
+sign-off of run r5 the block met every budget with a worst setup slack of
++29.5 ps and a worst hold slack of +8.9 ps over every mode and corner. Flat
+timing of both levels gives +28.5 ps and +7.3 ps.
 
 
 Resets
@@ -220,7 +221,7 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run r4, whose shift and capture simulation passed with every flop
+netlists of run r5, whose shift and capture simulation passed with every flop
 checked.
 
 ================  =================================  =======  =====  =======
@@ -284,7 +285,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The power below is the sign-off of
-run r4 (release 1.2) in ``func`` mode over the testbench's workload window
+run r5 (release 1.3) in ``func`` mode over the testbench's workload window
 (6,000 ns of a write and a read in each cycle, with random data and every lane
 bit toggling), at TT with the TT parasitics and a 0.70 V supply. The workload
 is taken as the peak, and the IR limit applies at 1.25 times it.
@@ -292,36 +293,36 @@ is taken as the peak, and the IR limit applies at 1.25 times it.
 =====  =============  ============  =============  ============
 Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
 =====  =============  ============  =============  ============
-VDD    588.7          841           735.8          1,051
-VSS    588.7          841           735.8          1,051
+VDD    587.1          839           733.9          1,048
+VSS    587.1          839           733.9          1,048
 =====  =============  ============  =============  ============
 
-Of the 588.7 mW, the top's own cells take 25.8 mW and each partition copy 70.4
+Of the 587.1 mW, the top's own cells take 26.4 mW and each partition copy 70.1
 mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
-10.7 mV (1.53%) on VDD and 9.7 mV (1.38%) on VSS in the top, from the bumps to
+10.7 mV (1.52%) on VDD and 9.7 mV (1.38%) on VSS in the top, from the bumps to
 the partitions' feed points, and 2.8 mV (0.40%) on each rail inside a
 partition. Drop in the package is not part of these figures.
 
 The table gives each placement's drop at 1.25 times peak, which is 1.25 times
 the sum of the top's drop at that copy and the partition's own drop. It comes
-from run r4, and the limit is 3% of 0.70 V on each rail.
+from run r5, and the limit is 3% of 0.70 V on each rail.
 
 ============  ==========  ==========  ==========  ==========
 Copy          VDD top     VDD at      VSS top     VSS at
               (mV)        1.25x (%)   (mV)        1.25x (%)
 ============  ==========  ==========  ==========  ==========
-``u_part_0``  10.252      2.335       6.477       1.657
-``u_part_1``  7.589       1.859       9.072       2.121
-``u_part_2``  10.248      2.334       6.469       1.656
-``u_part_3``  7.582       1.858       9.050       2.117
-``u_part_4``  10.704      2.416       7.049       1.759
-``u_part_5``  7.988       1.931       9.692       2.231
-``u_part_6``  10.695      2.414       7.039       1.758
-``u_part_7``  7.983       1.930       9.598       2.215
+``u_part_0``  10.219      2.329       6.455       1.652
+``u_part_1``  7.564       1.855       9.042       2.114
+``u_part_2``  10.213      2.328       6.445       1.650
+``u_part_3``  7.554       1.853       9.016       2.109
+``u_part_4``  10.667      2.409       7.024       1.754
+``u_part_5``  7.959       1.925       9.656       2.224
+``u_part_6``  10.656      2.407       7.013       1.752
+``u_part_7``  7.953       1.924       9.562       2.207
 ============  ==========  ==========  ==========  ==========
 
-The partition's own drop is 2.823 mV on VDD and 2.804 mV on VSS in every copy.
-The worst placement is ``u_part_4`` on VDD, at 2.42%.
+The partition's own drop is 2.823 mV on VDD and 2.796 mV on VSS in every copy.
+The worst placement is ``u_part_4`` on VDD, at 2.41%.
 
 
 Bumps and layers
@@ -413,18 +414,24 @@ and sign-off parasitics, read flat.
 =================  ===============  ===============  ===============  ===============
 Class              Partition SS     Partition FF     Top SS           Top FF
 =================  ===============  ===============  ===============  ===============
-clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / +0.01     0.00 / 0.00
-address            0.00 / +0.53     0.00 / +0.23     0.00 / +1.59     0.00 / +0.75
-request            -0.01 / +0.01    -0.01 / +0.01    -0.01 / +1.47    0.00 / +1.48
-read data          0.00 / +0.55     0.00 / +0.24     0.00 / +1.54     0.00 / +0.76
-lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.56    -0.01 / +0.78
-register port                                        -0.01 / +0.39    0.00 / +0.16
-scan and test      0.00 / +0.50     0.00 / +0.23     0.00 / +1.69     -0.01 / +1.05
+clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / 0.00
+address            0.00 / +0.53     0.00 / +0.24     0.00 / +1.53     0.00 / +0.76
+request            -0.01 / +0.01    -0.01 / 0.00     -0.01 / +5.10    0.00 / +4.82
+read data          0.00 / +0.56     0.00 / +0.24     0.00 / +1.59     0.00 / +0.77
+lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.62    -0.01 / +0.80
+register port                                        -0.01 / +0.30    -0.01 / +0.22
+scan and test      0.00 / +0.51     0.00 / +0.23     0.00 / +1.74     0.00 / +1.12
 =================  ===============  ===============  ===============  ===============
 
 Each entry gives the worst optimistic and the worst pessimistic arc of the
 class in ps, model less flat timing, from ``make timing-model-check`` on the
-hand-off of run r4. A negative difference on a setup, hold or late delay arc,
+hand-off of run r5. One arc misses the 5 ps bar: the top's hold arc of
+``wr_valid`` (falling) at SS is 5.10 ps larger in the model than in flat
+timing (401.60 against 396.50 ps), so the model asks the chip for 5.1 ps more
+hold than the block needs; its rising arc is 4.77 ps larger, and at FF the
+setup arc of ``rst_n`` (falling) 4.82 ps. In run r4 all three agreed within
+1.5 ps. The cause was not found, and ``make handoff`` exits nonzero on this
+check. A negative difference on a setup, hold or late delay arc,
 or a positive one on an early delay arc, is optimistic.
 
 - Apply the chip's cell derates to the models' delay arcs, as to any cell, and
@@ -433,8 +440,14 @@ or a positive one on an early delay arc, is optimistic.
   Each input's buffer stands at its pin, so the view gives every input 0.6 to
   1.4 fF and no wire behind it. ``make view-timing-check`` holds the top's
   timing through the views to flat timing at every input of all eight copies:
-  in run r4 they agree within 0.7 ps in every mode at SS and FF. The top's
-  layout keeps 3 ps more hold margin at the partitions' clock pins.
+  in run r5 they agree within 0.7 ps in every mode at SS and FF.
+- Inside the block, each lane runs from one copy's ``pt_out`` into the next
+  copy's ``pt_in`` with no cell between. The partition's constraints budget the
+  pair: ``pt_out`` holds a minimum output delay of -20 ps, so it keeps 20 ps of
+  hold for the next copy, and ``pt_in`` counts on the specification's 0 ps. The
+  top's layout must clock a capturing copy no more than 20 ps after the
+  launching one, which ``scripts/clock_arrival.tcl`` checks (12.0 ps at most in
+  run r5). The partition's standalone SDC carries both budgets.
 
 
 Estimates and open items
@@ -446,15 +459,15 @@ The SRAMs have typical views only, so the following figures are estimates:
   slack on a path through an SRAM, in the partition's sign-off and in its timing
   views. The hold buffers in front of the SRAM inputs were sized from the same
   typical view.
-- SRAM power. It is 58.9 mW of each partition's 70.4 mW (34.1 mW from the
+- SRAM power. It is 58.9 mW of each partition's 70.1 mW (34.1 mW from the
   typical view and 24.8 mW from the sign-off allowance of 2.5 mW for each
-  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 588.7 mW, so the
+  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 587.1 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r4:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r5:
 
-- drc fails rule M4.W.3 with 8,425 markers, each on the M4 enclosure of a grid
+- drc fails rule M4.W.3 with 9,307 markers (8,425 in run r4), each on the M4 enclosure of a grid
   via that lands on an SRAM power pin inside a partition copy. The check draws
   a black box's pins only at the level that places it, and the partition's own
   run, which draws them, passes. The block is therefore not signed off.
-- The partition fills 42.0% of its outline against the target of 47%.
+- The partition fills 41.5% of its outline against the target of 47%.

@@ -2,6 +2,114 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 removes the hold that the block did not need, at its cause, in
+both levels. Its commit is the one that adds this section, and run r5 rebuilt
+it from a clean checkout of 8768829, whose later commits change documents and
+records only. The testbench and the bench section of ``design.json`` are those
+of release 1.2. The development record is ``runs/t08_hold_at_cause.rst``, the
+rebuild's ``runs/r5_release.rst``.
+
+Changes
+-------
+
+- Every hold repair of both levels runs without the router's padding: the
+  tree stage, global route, and the partition's repair after routing. By
+  default the repair also padded endpoints that already met its margin; in
+  release 1.2 that gave 1,089 of the partition's 2,336 hold buffers (run t08).
+  The option is set in one flow hook, ``flow/common/hold_repair_padding.tcl``,
+  sourced by every step that repairs hold.
+- Every hold margin is set from a measured fall of hold slack and names it in
+  the flow settings: the partition's routed repair keeps 8 ps (16 ps before),
+  from a fall of at most 3.5 ps from its own timing to sign-off and a loss in
+  context of 0.3 ps; the top keeps 16 ps (11 ps before), the largest fall from
+  global route to sign-off on the first unpadded layout (15.4 ps); the 3 ps
+  more at the partitions' ``clk`` pins is gone, since their largest fall was
+  10.3 ps.
+- The lanes between abutted copies are budgeted as a pair. ``pt_out`` now holds
+  a minimum output delay of -20 ps, so it guarantees 20 ps of hold to the next
+  copy, and ``pt_in`` keeps the specification's minimum input delay of 0 ps. A
+  copy that captures a lane may be clocked up to 20 ps after the copy that
+  launches it.
+- In ``scan_shift`` the partition's command inputs count from the same 30 ps
+  minimum as in traffic, the delay of the spine route's own cells and wires.
+  A smaller figure there had given the tree stage 430 buffers on the write
+  commands.
+- The repairs of both levels leave ``mbist_en`` free, so that they time the
+  MBIST paths with the traffic paths.
+- ``scripts/clock_arrival.tcl`` fails a layout in which a copy's ``clk`` pin
+  lies more than 15 ps from its target, or a copy that captures a lane is
+  clocked more than 20 ps after the copy that launches it, with a failing case.
+- ``scripts/hold_buffer_classes.tcl`` and ``.py`` count a layout's hold
+  buffers by the repair that inserted them and by the class of the paths they
+  serve, and read the fall of hold slack between stages by kind of endpoint.
+  They count an output's hold as sign-off does.
+
+Interface change
+----------------
+
+The top's clock tree came out longer, so the clock arrival target L is now
+522.1 ps at SS, 393.1 ps at TT and 320.0 ps at FF (``reg_clk`` 69.6, 50.2 and
+39.2 ps), against 506.2, 382.8 and 313.6 ps in release 1.2. Each moves by more
+than 5 ps (+16.0, +10.3 and +6.4 ps). Every port budget counts from L, so the
+chip's tree must balance the neighbours' registers to the new figures, which
+the standalone constraints of ``make handoff`` carry. The ports, their budgets
+and the outlines and pins of both levels are unchanged. Inside the block the
+partition's ``pt_out`` budget changed (above); it is no port of the block.
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r5), and also
+  under ``signoff run --release`` (29 checks, record included).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 9,307 via enclosures on the SRAM power pins inside the partition
+  copies (8,425 in release 1.2), the listed 'tool:' item, and
+  ``make nested-pin-markers`` places all 9,307 on such pins. Every other check
+  passes. Under ``signoff
+  run --release``, run alone after the rebuild in its checkout, it gives
+  SIGNOFF FAIL on that drc row alone, with the same 9,307 markers, 29 checks
+  passed and the record 20 of 20 (``runs/r5_release.rst``, section Top release
+  run).
+- Hold buffers: 580 in each partition copy (aim 1,200 met) and 3,674 at the
+  top (fewer than 3,885, aim 2,000 missed), 8,314 in the block. Every hold
+  repair of both levels runs without padding.
+- Sign-off: setup +29.5 ps and hold +8.9 ps at the top, +125.9 ps and +8.1 ps
+  at the partition, the hold of each from its margin. Flat timing +28.5 and
+  +7.3 ps in every mode at SS and FF. The top's setup slack fell from +49.5 ps.
+- The views agree with flat timing within 0.7 ps at every partition input.
+  The partition's views agree with its own
+  timing within 0.61 ps. The top's model misses the 5 ps bar on one arc: its
+  hold arc of ``wr_valid`` (falling) at SS is 5.10 ps pessimistic, so
+  ``make handoff`` exits nonzero on ``make timing-model-check``; every other
+  arc of both models lies within 4.82 ps. The cause was not found.
+- Open: the top's 16 ps margin does not cover every layout's largest fall of
+  hold slack (20.9 ps in trial i of run t08, 20.6 ps on scan links in run r4),
+  and the scan links have no margin of their own. Partition utilization is
+  41.5% against 47%.
+
+Release 1.2 against 1.3:
+
+===============================================  ==============  ==============
+Figure                                           1.2 (run r4)    1.3 (run r5)
+===============================================  ==============  ==============
+hold buffers, each partition copy                2,336           580
+hold buffers, top                                3,885           3,674
+hold buffers, block                              22,573          8,314
+block standard-cell area (um2)                   20,691.4        19,739.9
+block power at the workload (mW)                 588.7           587.1
+top's own cells, each partition copy (mW)        25.8, 70.36     26.4, 70.09
+cells placed, all levels                         147,735         133,716
+partition setup and hold, sign-off (ps)          +106.4, +19.1   +125.9, +8.1
+top setup and hold, sign-off (ps)                +49.5, +6.5     +29.5, +8.9
+flat setup at SS and hold at FF (ps)             +48.3, +6.5     +28.5, +7.3
+arrival target L at SS, TT and FF (ps)           506.2, 382.8,   522.1, 393.1,
+                                                 313.6           320.0
+worst IR drop at 1.25 times peak                 2.42%           2.41%
+===============================================  ==============  ==============
+
 Release 1.2
 ===========
 
@@ -140,8 +248,10 @@ Commits
 - Release 1.0.1: 64b975d
 - Release 1.1: 46bf03c (layout, views and sign-off of run r3 from a0e0766,
   whose later commits change documents and records only)
-- Release 1.2: the commit that adds its section (layout, views and sign-off
-  of run r4 from b3990b0, whose later commits change documents and records
+- Release 1.2: 60da5fd (layout, views and sign-off of run r4 from b3990b0,
+  whose later commits change documents and records only)
+- Release 1.3: the commit that adds its section (layout, views and sign-off
+  of run r5 from 8768829, whose later commits change documents and records
   only)
 
 Release 1.0.1
@@ -176,7 +286,10 @@ limits in place for the sign-off command's ``lock`` check:
 Run one whole sign-off of the top at a time, since each takes about 16 GB. A
 release run of a level, ``signoff run signoff/NAME.toml --release --out
 build/signoff/release_NAME``, reads the same build; the top's took 97 minutes
-with ``-j 12`` in release 1.2.
+with ``-j 12`` in release 1.2. Each release's flow, constraints and scripts
+are all in its commit, so an older release builds from its own checkout with
+the same commands: release 1.2 from 60da5fd, release 1.3 from the commit of
+its section. Run r5 used ``SIGNOFF_FLAGS="--record -j 12"``.
 
 Release 1.0
 ===========

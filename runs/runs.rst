@@ -199,3 +199,14 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - not run
      - 4,729.5 (top), 1,876.3 (partition)
      - :doc:`t08_hold_at_cause`
+   * - r5
+     - both
+     - clean rebuild of 8768829 with --record (release 1.3): partition SIGNOFF PASS (also --release); top
+       SIGNOFF OPEN (drc, tool row), under --release SIGNOFF FAIL on that row alone; each final database the same file as t08's
+     - +29.5 (sign-off, top); partition +125.9
+     - 0
+     - +8.9 (sign-off, top); partition +8.1; flat +7.3
+     - n/a
+     - 9,307 M4.W.3 markers on SRAM pins
+     - 4,729.5 (top), 1,876.3 (partition)
+     - :doc:`r5_release`

@@ -8,116 +8,117 @@ eight hardened partitions of four banks (`pbuf_partition`) around a spine of top
 
 ![The top after routing](doc/images/moab_pbuf_routed.png)
 
-The picture is the routed top of run r4, with the eight partition copies drawn as their abstracts, made by
+The picture is the routed top of run r5, with the eight partition copies drawn as their abstracts, made by
 `make pictures` (`scripts/layout_picture.tcl`) from its DEF. The routed partition of the same run is in
 `doc/images/pbuf_partition_routed.png`, the bump map in `doc/bump_map.csv` and `doc/images/bump_map.png`,
-and the IR maps of run r4 in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps RUN=r4`).
+and the IR maps of run r5 in `doc/images/ir_*.png` (`make bump-map`, `make ir-maps RUN=r5`).
 
 ## Targets and results
 
-Release 1.2 comes from run r4, the clean rebuild of commit b3990b0 (`runs/r4_release.rst`), with the
-development record in `runs/t06_hold_area_power.rst`. The SRAM views are typical only, so every figure
+Release 1.3 comes from run r5, the clean rebuild of commit 8768829 (`runs/r5_release.rst`), with the
+development record in `runs/t08_hold_at_cause.rst`. The SRAM views are typical only, so every figure
 on a path through an SRAM, and the SRAM power, is an estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| Core clock at SS, partition | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +106.4 ps, hold +19.1 ps (sign-off, every mode and corner) | r4 | yes |
-| Core clock at SS, top | 1.0 GHz, as above | setup +49.5 ps, hold +6.5 ps (sign-off, every mode and corner) | r4 | yes |
-| Flat timing across the hierarchy | no negative slack | setup +48.3 ps, hold +6.5 ps (every mode at SS and FF, port reference among the top's registers as at sign-off) | r4 | yes |
-| Views against flat timing at the partitions' inputs | within 5 ps (the timing models' bar) | every input class of all eight copies, every mode at SS and FF: +0.7 ps at worst (r3: +10.9 ps) | r4 | yes |
-| Modes | functional, scan shift at 100 MHz, MBIST | all three timed at sign-off at both levels, both scan enables free in `scan_shift`; 36 chains shift, and capture checks every flop with 0 mismatches, in simulation of both final netlists | r4 | yes |
-| Input delays | write and read requests 550 ps, pass-through 450 ps, register port 4 ns | in the constraints of every mode, met with the slacks above | r4 | yes |
-| Output delays | cell address 500 ps, read data 400 ps, pass-through 450 ps, register port 4 ns | as above | r4 | yes |
+| Core clock at SS, partition | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +125.9 ps, hold +8.1 ps (sign-off, every mode and corner; hold from the routed repair's 8 ps margin) | r5 | yes |
+| Core clock at SS, top | 1.0 GHz, as above | setup +29.5 ps, hold +8.9 ps (sign-off, every mode and corner; hold from the 16 ps margin less that endpoint's fall) | r5 | yes |
+| Flat timing across the hierarchy | no negative slack | setup +28.5 ps, hold +7.3 ps (every mode at SS and FF, port reference among the top's registers as at sign-off) | r5 | yes |
+| Views against flat timing at the partitions' inputs | within 5 ps (the timing models' bar) | every input class of all eight copies, every mode at SS and FF: +0.7 ps at worst | r5 | yes |
+| Modes | functional, scan shift at 100 MHz, MBIST | all three timed at sign-off at both levels, both scan enables free in `scan_shift`; 36 chains shift, and capture checks every flop with 0 mismatches, in simulation of both final netlists | r5 | yes |
+| Input delays | write and read requests 550 ps, pass-through 450 ps, register port 4 ns | in the constraints of every mode, met with the slacks above | r5 | yes |
+| Output delays | cell address 500 ps, read data 400 ps, pass-through 450 ps, register port 4 ns | as above | r5 | yes |
 | Write and read accepted | 95 of 100 cycles | 100% (workload run) | bench | yes |
 | Read latency, idle bank | at most 14 cycles | 13 (latency run) | bench | yes |
-| Port registers from the clock arrival target | within 30 ps | 20.1 ps (u_part_2, SS); top's own 14.8 ps | r4 | yes |
-| Timing models against flat timing | within 5 ps | see `runs/r4_release.rst`, section Timing models | r4 | yes |
-| Partition utilization | 47% | 42.0% (150 x 150 um is the nearest outline on the bump grid) | r4 | no |
-| Plain channels | at most 10 um | widest 0.096 um | r4 | yes |
-| SLVT share | at most 35% of cells at each level | partition 3.6%, top 0.0% | r4 | yes |
-| Static IR drop at 1.25 times peak, every placement | at most 3% per rail | VDD 2.42% (u_part_4), VSS 2.23% (u_part_5) | r4 | yes |
-| Static IR drop at the workload, partition share | 0.6% | VDD 0.40%, VSS 0.40% | r4 | yes |
-| Static IR drop at the workload, top share | 1.8% | VDD 1.53%, VSS 1.38% | r4 | yes |
-| Top's hold buffers | fewer than release 1.1's 6,613 | 3,885 (run t04 had 4,747) | r4 | yes |
-| Block standard-cell area (top plus eight partitions) | below release 1.1's 20,970.7 um2 | 20,691.4 um2 (4,699.3 + 8 x 1,999.0) | r4 | yes |
-| Block power at the workload | below release 1.1's on the same basis | 588.7 mW against 593.3 mW (r3 restated) and 598.1 mW (r3 as recorded) | r4 | yes |
-| Cells as placed, all levels | about 190,000 (estimate) | 147,735 placed with buffers, taps and the tree (35,151 + 8 x 14,073) | r4 | estimate off |
-| Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,935 at synthesis | r4 | yes |
-| Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,534 at synthesis | r4 | yes |
-| Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r4 | yes |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row), and under `--release` SIGNOFF FAIL on that row alone | r4 | no |
+| Port registers from the clock arrival target | within 30 ps | 23.1 ps (u_part_1, `scan_shift`, SS); the top's own 18.3 ps | r5 | yes |
+| Partition clock pins from their target (the project's bound) | within 15 ps | 12.1 ps (u_part_2, early, SS); a lane's capturing copy at most 12.0 ps after the launching one (bound 20 ps) | r5 | yes |
+| Timing models against flat timing | within 5 ps | every class of both models at SS and FF but one arc: the top's hold arc of `wr_valid` (falling) at SS is 5.10 ps pessimistic, which fails `make timing-model-check`; every other arc within 4.82 ps | r5 | no |
+| Partition utilization | 47% | 41.5% (150 x 150 um is the nearest outline on the bump grid) | r5 | no |
+| Plain channels | at most 10 um | widest 0.096 um | r5 | yes |
+| SLVT share | at most 35% of cells at each level | partition 4.1%, top 0.0% | r5 | yes |
+| Static IR drop at 1.25 times peak, every placement | at most 3% per rail | VDD 2.41% (u_part_4), VSS 2.22% (u_part_5) | r5 | yes |
+| Static IR drop at the workload, partition share | 0.6% | VDD 0.40%, VSS 0.40% | r5 | yes |
+| Static IR drop at the workload, top share | 1.8% | VDD 1.52%, VSS 1.38% | r5 | yes |
+| Hold buffers in each partition copy | fewer than release 1.2's 2,336, aim 1,200 | 580 (134 tree stage, 273 global route, 173 routed) | r5 | yes |
+| Hold buffers at the top | fewer than release 1.2's 3,885, aim 2,000 | 3,674 (2,830 tree stage, 844 global route) | r5 | fewer, aim missed |
+| Block standard-cell area (top plus eight partitions) | below release 1.2's 20,691.4 um2, aim 20,000 | 19,739.9 um2 (4,729.5 + 8 x 1,876.3) | r5 | yes |
+| Block power at the workload | below release 1.2's 588.7 mW | 587.1 mW (top's own cells 26.4, each copy 70.09) | r5 | yes |
+| Cells as placed, all levels | about 190,000 (estimate) | 133,716 placed with buffers, taps and the tree (35,260 + 8 x 12,307) | r5 | estimate off |
+| Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,935 at synthesis | r5 | yes |
+| Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,559 at synthesis | r5 | yes |
+| Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r5 | yes |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row), and under `--release` SIGNOFF FAIL on that row alone | r5 | no |
 
-The power split is sign-off's instance power. The top's own cells take 25.8 mW (30.5 mW in r3, of which
-the hold buffers 1.3 against 5.2 mW) and each partition copy 70.36 mW. Release 1.1's partition is restated
-at 70.35 mW with `pt_out` loaded by its own `pt_in` pin (20 fF) instead of 25 fF, so that each lane wire
-counts once on both sides, as it does now that the wire belongs to the receiving copy. The IR drop for each
-rail of each placement is in the integration notes, section Power.
+The power split is sign-off's instance power, on the boundary loads of release 1.2. The IR drop for each rail
+of each placement is in the integration notes, section Power.
 
-## Development after release 1.2
+## Release 1.3 against release 1.2
 
-The flow on `main` no longer builds release 1.2's layout. Run t08 (`runs/t08_hold_at_cause.rst`) turned off
-the router's padding in every hold repair of both levels, set each hold margin from measured falls of hold
-slack, budgeted the lanes between abutted copies as a pair, counted the spine commands from 30 ps in scan
-shift as in traffic, and let the repairs time the MBIST paths. Its development layout, built from commit
-cba8156 and recorded with every sign-off check but drc (`runs/signoff.csv`), against release 1.2:
+Release 1.3 turns off the router's padding in every hold repair of both levels, sets each hold margin from
+measured falls of hold slack, budgets the lanes between abutted copies as a pair, counts the spine commands
+from 30 ps in scan shift as in traffic, and lets the repairs time the MBIST paths (`doc/release_notes.rst`,
+section Release 1.3).
 
-| Figure | Release 1.2 (r4) | Run t08 |
+| Figure | Release 1.2 (r4) | Release 1.3 (r5) |
 |---|---|---|
 | Hold buffers, each partition copy | 2,336 | 580 |
 | Hold buffers, top | 3,885 | 3,674 |
 | Hold buffers, block | 22,573 | 8,314 |
-| Block standard-cell area | 20,691.4 um2 | 19,739.9 um2 (4,729.5 + 8 x 1,876.3) |
-| Block power at the workload | 588.7 mW (top's own cells 25.8) | 587.1 mW (top's own cells 26.4, each copy 70.09) |
-| Cells placed, all levels | 147,735 | 133,716 (35,260 + 8 x 12,307) |
+| Block standard-cell area | 20,691.4 um2 | 19,739.9 um2 |
+| Block power at the workload | 588.7 mW (top's own cells 25.8) | 587.1 mW (top's own cells 26.4) |
+| Cells placed, all levels | 147,735 | 133,716 |
 | Setup and hold at sign-off, partition | +106.4 / +19.1 ps | +125.9 / +8.1 ps |
 | Setup and hold at sign-off, top | +49.5 / +6.5 ps | +29.5 / +8.9 ps |
 | Flat timing, setup at SS / hold at FF | +48.3 / +6.5 ps | +28.5 / +7.3 ps |
-| Arrival target L at SS / FF | 506.2 / 313.6 ps | 527.1 / 325.9 ps |
-
-The partition's record run passed its 27 checks, drc not run. The top's passed 27 and failed `levels`
-alone, because the partition's report is partial. Flat timing, the views against flat timing (0.7 ps at
-worst), the clock arrival checks, IR, SLVT, scan and the four-state check passed on these runs. Release 1.3
-is not yet rebuilt from a clean checkout, its release runs and hand-off were not run, and neither was drc
-on these layouts. Open from run t08:
-
-- The top repairs hold to 16 ps, the largest fall from global route to sign-off on its first unpadded
-  layout. Other layouts fell further (20.9 ps in trial i, 20.6 ps on scan links in r4), so the margin does
-  not cover every layout, and the scan links have no margin of their own. The cause was found: the
-  global-route estimate prices the tree on lower layers than detailed routing uses, and a clock gate far from
-  its driver adds a long wire that it prices the same way. The estimate changes that removed the tail (trials
-  c and e) broke setup or the clock arrival window, and are not in the flow.
-- L moved by 20.9 ps at SS and 12.3 ps at FF, more than the 5 ps that release 1.2 held. Release 1.3 must give
-  the new target as an interface change, with the standalone constraints written from it.
+| Arrival target L at SS / TT / FF | 506.2 / 382.8 / 313.6 ps | 522.1 / 393.1 / 320.0 ps |
 
 ## Closed and open
 
 Closed: timing at both levels in every mode and corner and flat across the hierarchy, the views against
-flat timing at every partition input, the clock arrival target at every register, the IR targets, SLVT,
-channels, scan and MBIST in simulation, the hold, area and power recovery of release 1.2, and the
-partition's whole sign-off (SIGNOFF PASS, also under `--release`). The top's whole sign-off passes every
-check but drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20;
-`runs/r4_release.rst`, section Top release run).
+flat timing at every partition input, the clock arrival target at every register, the partitions' clock pins
+within the project's 15 ps bound, the IR targets, SLVT, channels, scan and MBIST in simulation, and the hold,
+area and power recovery of release 1.3: every hold repair of both levels runs without padding, every hold
+margin names the figure that set it, and the block's hold buffers (8,314 against 22,573), standard-cell area
+and power are below release 1.2's. The partition's whole sign-off gives SIGNOFF PASS, also under `--release`.
+The top's passes every check but drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks
+passed, record 20 of 20; `runs/r5_release.rst`, section Top release run).
 
 Open, each with its row in `signoff/pending`:
 
-- Top drc (rule M4.W.3, 8,425 markers in run r4). Every marker sits on the M4 enclosure of a grid via that lands on
-  an SRAM power pin inside a partition copy. The sign-off command draws a black box's pins only for macros
-  that the top itself places, so the row's reason starts with 'tool:', and `make nested-pin-markers` places
-  every marker on such a pin and stands in. The partition's own drc, which draws those pins, passes. Because
-  of this row the top gives SIGNOFF OPEN, and SIGNOFF FAIL under `--release`, and the block is not signed
-  off. The release run tried the row again and found the same 8,425 markers.
-- Partition utilization, 42.0% against 47%. The logic is about a third of the estimate, and no logic is
+- Top drc (rule M4.W.3). 9,307 markers in run r5 (8,425 in run r4). Every marker sits on the M4 enclosure of a grid via that lands on an
+  SRAM power pin inside a partition copy. The sign-off command draws a black box's pins only for macros that
+  the top itself places, so the row's reason starts with 'tool:', and `make nested-pin-markers` places every
+  marker on such a pin and stands in. The partition's own drc, which draws those pins, passes. Because of this
+  row the top gives SIGNOFF OPEN, and SIGNOFF FAIL under `--release`, and the block is not signed off.
+- Partition utilization, 41.5% against 47%. The logic is about a third of the estimate, and no logic is
   added to reach a size.
 
 Also open, without a pending row:
 
-- In release 1.2 the layout's hold repairs pad paths that already meet their margin (run t07). Run t08
-  removes that padding on `main`; see Development after release 1.2 above.
-- The arrival target L moved with the partition's shorter tree (506.2, 382.8 and 313.6 ps at SS, TT and FF
-  against 535.5, 406.2 and 333.1 ps), an interface change given in the integration and release notes.
+- The top's timing model misses the 5 ps bar on one arc: its hold arc of `wr_valid` (falling) at SS is 5.10 ps
+  larger than flat timing (401.60 against 396.50 ps), on the safe side, and `make handoff` exits nonzero on
+  `make timing-model-check`. The rising arc is 4.77 ps off and the setup arc of `rst_n` at FF 4.82 ps; in run
+  r4 these agreed within 1.5 ps. The cause was not found (`runs/r5_release.rst`, section Timing models).
+- The top's hold buffers, 3,674, are fewer than release 1.2's 3,885 but miss the aim of 2,000. The
+  partition's command inputs now ask the top for the hold that the spine route really gives, which doubled
+  the endpoints that the top's tree stage repairs (2,729 against 1,421, run t08, trials j and a), and the
+  top's margin rose from 11 to 16 ps. The best layout of run t08 with a margin that its own falls allowed is
+  this one.
+- The top repairs hold to 16 ps, the largest fall from global route to sign-off on its first unpadded layout.
+  Other layouts fell further (20.9 ps in trial i of run t08, 20.6 ps on scan links in run r4), so the margin
+  does not cover every layout; in run r5 the top meets hold at sign-off with +8.9 ps. The scan links have no
+  margin of their own: the estimate changes that removed their tail at its cause (run t08, trials c and e)
+  broke setup or the clock arrival window, and neither a chain order that keeps a link's launch and capture
+  on one branch of the tree nor a hold requirement on the scan inputs alone was tried.
+- The top's setup slack at sign-off fell from +49.5 ps to +29.5 ps. Its worst path, `rq_valid` into
+  `u_read_window.input_addr[2]` at SS, passes three hold buffers that take 85 ps. Release 1.2's worst path ran from
+  the same input into `u_read_window.input_tag[3]` through one hold buffer (29 ps). Which hold paths the
+  buffers serve was not read.
+- The arrival target L moved by +16.0, +10.3 and +6.4 ps at SS, TT and FF, an interface change given in the
+  integration and release notes, which the standalone constraints of `make handoff` carry.
 
-Release 1.1 (46bf03c, run r3), release 1.0.1 (64b975d, run r2) and release 1.0 (01cce77, runs t04 and r1)
-are described in `doc/release_notes.rst`, with how to rebuild each.
+Release 1.2 (60da5fd, run r4), release 1.1 (46bf03c, run r3), release 1.0.1 (64b975d, run r2) and release 1.0
+(01cce77, runs t04 and r1) are described in `doc/release_notes.rst`, with how to rebuild each.
 
 **RTL freeze.** The RTL is frozen as of run t03, with one later change for design review T1 (`scan_reg_en`). The floorplan uses a partition outline of 150 x 150 um and a
 top die of 640.008 x 456.84 um. A later RTL change needs a reason from a report, a review or a failing test.
