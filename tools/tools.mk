@@ -129,6 +129,8 @@ $(BUILD)/sim/passed: $(BUILD)/sim/inputs.sha256
 # A hook that turns off the hold repair's padding of endpoints that meet the margin (tools/README.rst). The
 # layout flow's hooks source it where the level's HOLD_REPAIR_PADDING is 0.
 REPAIR_NO_PADDING = $(abspath tools/repair_timing_no_padding.tcl)
+# The router's own commands that the flow's hooks call, under the project's names (tools/README.rst).
+LAYOUT_COMMANDS = $(abspath tools/layout_commands.tcl)
 
 # LAYOUT
 # OpenROAD-flow-scripts with the router in place of openroad, from the synthesized netlist. It is called only
@@ -138,7 +140,8 @@ LAYOUT_TARGET ?= finish
 LAYOUT_THREADS ?= 6
 layout_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
     WORK_HOME=$(abspath $(BUILD)/$(1)) OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(LAYOUT_THREADS) \
-    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v) HOLD_REPAIR_NO_PADDING_TCL=$(REPAIR_NO_PADDING)
+    SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(1)/synth.v) HOLD_REPAIR_NO_PADDING_TCL=$(REPAIR_NO_PADDING) \
+    LAYOUT_COMMANDS_TCL=$(LAYOUT_COMMANDS)
 
 layout: layout-pbuf_partition layout-moab_pbuf
 layout-%: $(BUILD)/%/layout.done ;
@@ -150,6 +153,7 @@ LAYOUT_INPUTS_moab_pbuf = $(wildcard $(BUILD)/pbuf_partition/views/*)
 $(BUILD)/%/layout.inputs.sha256: $(BUILD)/synth/%/synth.v FORCE
 	$(call stamp,$@,$(LAYPNR),layout $* $(LAYOUT_TARGET),$(BUILD)/synth/$*/synth.v \
 	    $(shell find flow/$* flow/common -type f 2>/dev/null) constraints/$*/*.sdc /opt/signoff/sdc.tcl tools/repair_timing_no_padding.tcl \
+	    tools/layout_commands.tcl \
 	    $(LAYOUT_INPUTS_$*))
 
 $(BUILD)/%/layout.done: $(BUILD)/%/layout.inputs.sha256
