@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # two sizes and kept in the one that lands nearest the pin target, but never one that makes the pin late.
 # Routing moved every pin 0 to 19 ps later against the target than this step's placement estimate (run
 # t03), so a buffer that overshoots here lands later still, while a pin left early is pulled in.
+source [file join [file dirname [info script]] .. common layout_commands.tcl]
 proc slow_arrival { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
@@ -49,10 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set best ""
     set best_gap [expr { abs($gap) }]
     foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-      begin_trial
+      layout::begin_trial
       delay_pin $pin $cell clkdelay_${name}_$count $location
       set left [expr { $target - $insertion - [slow_arrival $pin] }]
-      end_trial -undo
+      layout::undo_trial
       if { $left >= 0 && $left < $best_gap } {
         set best $cell
         set best_gap $left

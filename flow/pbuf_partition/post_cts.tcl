@@ -107,9 +107,10 @@ source [file join [file dirname [info script]] tree_constraints.tcl]
 
 # TIMING REPAIR
 source [file join [file dirname [info script]] .. common hold_repair_padding.tcl]
+source [file join [file dirname [info script]] .. common layout_commands.tcl]
 # The SRAM buffers load the branch nets that drive them, so the tree is evened out again first.
 estimate_parasitics -placement
-repair_clock_tree
+layout::repair_clock_tree
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,5 +3,6 @@
 # this is the last repair, so its margin (ROUTED_HOLD_MARGIN) sets the partition's hold at sign-off.
 source [file join [file dirname [info script]] tree_constraints.tcl]
 source [file join [file dirname [info script]] .. common hold_repair_padding.tcl]
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+source [file join [file dirname [info script]] .. common layout_commands.tcl]
+layout::repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -72,6 +72,14 @@ section Release 1.3).
 | Flat timing, setup at SS / hold at FF | +48.3 / +6.5 ps | +28.5 / +7.3 ps |
 | Arrival target L at SS / TT / FF | 506.2 / 382.8 / 313.6 ps | 522.1 / 393.1 / 320.0 ps |
 
+## After release 1.3
+
+The flow's hooks now call the router's own commands (the tree repair of the partition's tree step, the
+partition's repair after routing, and the trial buffers at the top's partition pins) through the names of a
+hook in `tools/` (`tools/README.rst`), so that the flow's scripts name none of them. Both levels were laid out
+again from r5's netlists and partition views with the changed flow, and each `6_final.odb` and `6_final.def`
+is the same file as run r5's (SHA-1 of the databases 9a8d0bb and 4674443). No sign-off was run on them.
+
 ## Closed and open
 
 Closed: timing at both levels in every mode and corner and flat across the hierarchy, the views against
