@@ -41,6 +41,10 @@ Runs
        corner read back within 0.001 ps; the timing model check fails one arc of the 35,560 that it compares: the top's hold arc
        of ``wr_valid`` (falling) at SS is 5.10 ps pessimistic, so ``make handoff`` exits 2
 
+CI (``.ci/run`` on a fresh clone with an empty ``HOME``) passed on the release commit 99c64bb in 17 minutes,
+and on f60e8cc, which moves the router's own commands behind the hook in ``tools/`` and leaves both final
+databases as they are.
+
 Top release run
 ---------------
 
@@ -199,7 +203,13 @@ its 1,214 arcs: the hold arc of ``wr_valid`` (falling) reads 401.60 ps in the mo
 timing, 5.10 ps pessimistic, and the rising arc 4.77 ps. At FF the setup arc of ``rst_n`` (falling) is
 4.82 ps pessimistic. In run r4 the same arcs agreed within 0.00, 0.00 and 1.48 ps. The check reads the
 model's table at zero slew, its first entry, and the table's first row and column change by under 1.7 ps from
-one index to the next. The cause of the gap was not found. The model errs on the
+one index to the next. After the release, one timer session on r5's flat netlists and SS parasitics,
+in ``func`` with the model's constraints and no hold uncertainty (a session of its own, not kept in the
+repository), read the falling arc's worst path: from ``wr_valid`` through its input buffer, an ``AND2x2``, two
+hold buffers and an ``AO32x1`` into ``u_write_input.write_pointer`` (``D``), 172.14 ps from the pin, captured
+at 558.77 ps with a hold time of 9.87 ps, which gives flat timing's 396.49 ps. The next five endpoints give
+393.3 ps and less, so no flat endpoint reads the model's 401.60 ps: the model writer times that path 5.1 ps
+differently, and why was not found. The model errs on the
 safe side (the chip would keep 5.1 ps more hold at ``wr_valid`` than the block needs), but the 5 ps bar is
 missed, and the check stays failing. The table by class is in the integration notes, section Hand-off
 views.
