@@ -13,3 +13,22 @@ set_max_delay 10000 -from [get_ports scan_en]
 # repair's padding nothing else would give those paths their hold. Its paths are bounded like scan_en's.
 unset_case_analysis [get_ports mbist_en]
 set_max_delay 10000 -from [get_ports mbist_en]
+
+# WRITE-GATED COMMAND REGISTERS
+# Hold slack on paths launched from a spine's write-gated command registers and captured outside that gate's
+# branch falls the most from global route to sign-off, mostly on scan links: 20.9 ps (run t08, trial i),
+# 20.6 ps (run r4) and 21.7 ps (run t07, trial e1), against at most 16.0 ps for every other kind of path. The
+# estimate reads those gated branches late (run t08). These paths keep 6 ps beyond the repair's margin. A
+# minimum delay adds to the hold requirement and keeps the clock arrivals, and the paths inside a gate's own
+# branch are set back to the plain check. The exceptions are set once the tree is built, on the scan flops,
+# and the stages' written constraints carry them on.
+if { [info exists ::clock_tree_built] } {
+  foreach spine {0 1 2 3} {
+    set write_gated [get_cells -filter "ref_name =~ SDF*" "u_spine_$spine.wcmd_* u_spine_$spine.east_wcmd_target*"]
+    if { [llength $write_gated] < 280 } {
+      error "u_spine_$spine has [llength $write_gated] write-gated scan flops"
+    }
+    set_min_delay 6 -from $write_gated
+    set_min_delay 0 -from $write_gated -to $write_gated
+  }
+}
