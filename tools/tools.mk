@@ -362,6 +362,7 @@ $(HANDOFF)/work/moab_pbuf/moab_pbuf_%.lib: FORCE
 	@echo model_moab_pbuf_$*
 	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) TOP_RUN=$(abspath $(SIGNOFF_TOP)) PARTITION_RUN=$(abspath $(SIGNOFF_PARTITION)) \
 	    WORK=$(abspath $(HANDOFF))/work/model_$* PROJECT_DIR=$(CURDIR) VIEWS_DIR=$(abspath $(@D)) \
+	    LAYOUT_COMMANDS_TCL=$(LAYOUT_COMMANDS) \
 	    $(LAYPNR) -no_init -threads $(TOOL_THREADS) -exit flow/moab_pbuf/views.tcl > $(HANDOFF)/logs/model_moab_pbuf_$*.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/logs/model_moab_pbuf_$*.log; exit 1; }
 
@@ -402,7 +403,8 @@ timing-model-check: FORCE
 	    name=$${level}_$$(echo $$corner | tr A-Z a-z); work=$(abspath $(MODEL_CHECK_WORK))/$$name; \
 	    log=$(HANDOFF)/logs/timing_model_check_$$name.log; result=0; rm -f $$work/timing_model_classes.tsv; \
 	    LEVEL=$$level MODEL=$$models/$$name.lib CORNER=$$corner TOP_RUN=$(abspath $(SIGNOFF_TOP)) \
-	        PARTITION_RUN=$(abspath $(SIGNOFF_PARTITION)) WORK=$$work $(LAYPNR) -no_init -threads $(TOOL_THREADS) \
+	        PARTITION_RUN=$(abspath $(SIGNOFF_PARTITION)) WORK=$$work LAYOUT_COMMANDS_TCL=$(LAYOUT_COMMANDS) \
+	        $(LAYPNR) -no_init -threads $(TOOL_THREADS) \
 	        -exit scripts/timing_model_check.tcl > $$log 2>&1 || result=$$?; \
 	    grep -E '^(pass|FAIL|cannot run)|^ +(optimistic|pessimistic) ' $$log; \
 	    [ $$result -eq 0 ] || { status=1; [ $$result -eq 1 ] || tail -n 20 $$log; }; \
