@@ -383,7 +383,9 @@ if {[catch {
 
   # CONSTRAINTS
   # Port paths are timed from ideal edges at the ports and without uncertainty, as the model counts them,
-  # and with sign-off's derates.
+  # and with sign-off's derates. Every gate input switches alone, as in sign-off's timer.
+  source [file join [file dirname [info script]] .. flow common layout_commands.tcl]
+  ::layout::time_inputs_alone
   set_clock_latency -source 0 [all_clocks]
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]

@@ -11,6 +11,12 @@ set ::env(SDC) $::env(PROJECT_DIR)/constraints/moab_pbuf/model.sdc
 source $::env(PROJECT_DIR)/scripts/flat_design.tcl
 set_clock_latency -source 0 [all_clocks]
 
+# Every gate input is timed as switching alone, as sign-off and the model check time it. With inputs joined,
+# the writer took the two inputs by which wr_valid reaches one AO32 as one switch where flat timing did not,
+# and the hold arc came out 5.1 ps above flat timing in run r5.
+source $::env(PROJECT_DIR)/flow/common/layout_commands.tcl
+::layout::time_inputs_alone
+
 # VIEW
 set views $::env(VIEWS_DIR)
 file mkdir $views

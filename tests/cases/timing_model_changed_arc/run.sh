@@ -49,15 +49,18 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 $run/timing/func/SS/effective.sdc
 set_cmd_units -time ps -capacitance fF -resistance kohm
 set_clock_latency -source 0 [all_clocks]
+source $repo/flow/common/layout_commands.tcl
+::layout::time_inputs_alone
 write_timing_model -library_name pbuf_partition_ss $scratch/$1.lib
 TCL
-  "$timer" -no_init -exit "$scratch/$1.tcl" > "$scratch/$1.log" 2>&1
+  LAYOUT_COMMANDS_TCL="$repo/tools/layout_commands.tcl" "$timer" -no_init -exit "$scratch/$1.tcl" > "$scratch/$1.log" 2>&1
   grep -q 'pin("pt_in\[0\]")' "$scratch/$1.lib"
 }
 
 run_check() {
   status=0
   LEVEL=pbuf_partition MODEL="$1" CORNER=SS PARTITION_RUN="$scratch/$2" WORK="$scratch/$3" \
+    LAYOUT_COMMANDS_TCL="${LAYOUT_COMMANDS_TCL-$repo/tools/layout_commands.tcl}" \
     "$timer" -no_init -exit "$repo/scripts/timing_model_check.tcl" > "$scratch/$3.log" 2>&1 || status=$?
   grep -E '^(pass|FAIL|cannot run)|^ +(optimistic|pessimistic) ' "$scratch/$3.log" || true
   return $status
@@ -111,5 +114,12 @@ grep -q '^FAIL  model pbuf_partition SS scan and test 0 arcs, none to compare$' 
 status=0
 run_check "$scratch/absent.lib" run absent || status=$?
 grep -q '^cannot run: cannot read .*/absent.lib$' "$scratch/absent.log"
+[ "$status" -eq 2 ]
+
+# MISSING LAYOUT COMMANDS
+# Without them flat timing would join the inputs that carry one signal, which sign-off's timer never does.
+status=0
+LAYOUT_COMMANDS_TCL= run_check "$scratch/run.lib" run no_commands || status=$?
+grep -q '^cannot run: FLW-0873$' "$scratch/no_commands.log"
 [ "$status" -eq 2 ]
 echo "timing_model_changed_arc: the check failed as it must"
