@@ -210,3 +210,15 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 9,307 M4.W.3 markers on SRAM pins
      - 4,729.5 (top), 1,876.3 (partition)
      - :doc:`r5_release`
+   * - t09
+     - top
+     - a 6 ps hold margin of its own on paths from the spines' write-gated registers into other branches
+       (layout w), judged with sign-off's timing group; trial x, the repairs with every gate input alone, not
+       taken; the top timing model written and checked with every input alone
+     - +37.5 (sign-off, top, w)
+     - 0
+     - +9.4 (sign-off, top, w)
+     - n/a
+     - not run
+     - n/a
+     - :doc:`t09_write_gate_margin`
