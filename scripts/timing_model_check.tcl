@@ -289,7 +289,14 @@ proc input_checks { port clock } {
   foreach edge {rise fall} {
     foreach {class side} {setup max hold min} {
       set worst ""
-      foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      # A bound that ignores clock latency orders its ends by slack, not by the capture clock that the model
+      # subtracts, so every end of such a bound is read.
+      if {[llength [lsearch -all -inline -not [lmap end $ends { $end is_path_delay }] 0]]} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1000000 \
+          -endpoint_path_count 1]
+      }
+      foreach end $ends {
         if {[get_property [get_property $end endpoint] is_port]} {
           continue
         }
