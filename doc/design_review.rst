@@ -252,7 +252,10 @@ check or script that covers the case.
        measured on the first unpadded layout, and the flow settings name the
        run and the figure. Falls that the margin does not cover are listed.
      - drift tables of run t08 (``scripts/hold_buffer_classes.py drift``);
-       the top's 16 ps leaves 20.9 ps of trial i uncovered, listed as open
+       every fall beyond the top's 16 ps, 20.9 ps in trial i at most, lies on
+       a path from a spine's write-gated registers into another branch, and
+       those paths keep 22 ps since release 1.3.1
+       (``scripts/hold_drift_by_branch.py``, run t09)
    * - V2
      - Between abutted copies a lane runs from ``pt_out`` into the next copy's
        ``pt_in`` with no cell at the top, so the top can't repair it. A larger

@@ -9,9 +9,12 @@ runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
 specification, sections Floorplan and Power grid. The figures below come from
-run r5, the clean rebuild of release 1.3, except where a section names another
-run. Release 1.3 changed the hold repair of both levels and the top's clock
-tree, and the arrival target with them (section Clocks and arrival target).
+run r6, the clean rebuild of release 1.3.1, except where a section names
+another run. Release 1.3 changed the hold repair of both levels and the top's
+clock tree, and the arrival target with them (section Clocks and arrival
+target). Release 1.3.1 keeps more hold margin on the paths from the spines'
+write-gated registers and writes the top's timing model with every gate input
+switching alone (section Timing views).
 
 
 Outline
@@ -73,29 +76,30 @@ specification, section Clock tree and arrival target). ``reg_clk`` has its own.
 ===========  ======  ===========  ==============================
 Clock        Corner  Target (ps)  Clock arrival script (ps)
 ===========  ======  ===========  ==============================
-``clk``      SS      522.1        527.1
-``clk``      TT      393.1        not measured
-``clk``      FF      320.0        325.9
+``clk``      SS      521.9        527.4
+``clk``      TT      393.0        not measured
+``clk``      FF      320.0        326.2
 ``reg_clk``  SS      69.6         69.6
 ``reg_clk``  TT      50.2         not measured
 ``reg_clk``  FF      39.2         39.2
 ===========  ======  ===========  ==============================
 
 The target column is the mean register clock arrival that the sign-off of run
-r5 (release 1.3) measured in each corner over the top's own registers, the
+r6 (release 1.3.1) measured in each corner over the top's own registers, the
 same in all three modes, and every port delay counts from it. The last column
 is the clock arrival script of the same run, the mean over every register of
-the block with the partitions' flops, at SS and FF only; it lies 5.0 and 5.9 ps
+the block with the partitions' flops, at SS and FF only; it lies 5.5 and 6.2 ps
 later, since the partitions' flops arrive on average later than the top's own
-registers. Every register of the block lies within 23.1 ps of the script's
+registers. Every register of the block lies within 23.2 ps of the script's
 figure at SS and 21.4 ps at FF, and the top's 883 port registers within
-18.3 ps and 14.3 ps (Moab-PBUF top clock notes, section Arrival target).
+17.8 ps and 14.1 ps (Moab-PBUF top clock notes, section Arrival target).
 
-Release 1.3 changes these figures, an interface change. Release 1.2 gave 506.2,
-382.8 and 313.6 ps (run r4), and release 1.1 535.5, 406.2 and 333.1 ps (run
-t04). The partition's tree is that of release 1.2, and the top's tree came out
-longer, so L rose by 16.0, 10.3 and 6.4 ps, and ``reg_clk``'s by 3.2, 1.8 and
-1.2 ps. The chip's tree must balance the neighbours' registers to the new L,
+Release 1.3 changed these figures, an interface change. Release 1.3 gave 522.1,
+393.1 and 320.0 ps (run r5), release 1.2 506.2, 382.8 and 313.6 ps (run r4),
+and release 1.1 535.5, 406.2 and 333.1 ps (run t04). The partition's tree is
+that of release 1.2, and the top's tree came out longer in release 1.3, so L
+rose by 16.0, 10.3 and 6.4 ps, and ``reg_clk``'s by 3.2, 1.8 and 1.2 ps.
+Release 1.3.1 moves L by 0.2 ps at most from release 1.3's. The chip's tree must balance the neighbours' registers to the new L,
 and the standalone constraints of ``make handoff`` carry it.
 
 Each port delay counts from a reference clock edge that reaches the neighbour's
@@ -147,9 +151,9 @@ out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
 ns from the pin to the synchronizers, and they have no hold check. The test
 inputs are constant by case analysis in the modes that do not use them. At the
-sign-off of run r5 the block met every budget with a worst setup slack of
-+29.5 ps and a worst hold slack of +8.9 ps over every mode and corner. Flat
-timing of both levels gives +28.5 ps and +7.3 ps.
+sign-off of run r6 the block met every budget with a worst setup slack of
++37.5 ps and a worst hold slack of +9.4 ps over every mode and corner. Flat
+timing of both levels gives +24.4 ps and +3.2 ps.
 
 
 Resets
@@ -221,7 +225,7 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run r5, whose shift and capture simulation passed with every flop
+netlists of run r6, whose shift and capture simulation passed with every flop
 checked.
 
 ================  =================================  =======  =====  =======
@@ -285,7 +289,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The power below is the sign-off of
-run r5 (release 1.3) in ``func`` mode over the testbench's workload window
+run r6 (release 1.3.1) in ``func`` mode over the testbench's workload window
 (6,000 ns of a write and a read in each cycle, with random data and every lane
 bit toggling), at TT with the TT parasitics and a 0.70 V supply. The workload
 is taken as the peak, and the IR limit applies at 1.25 times it.
@@ -293,11 +297,11 @@ is taken as the peak, and the IR limit applies at 1.25 times it.
 =====  =============  ============  =============  ============
 Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
 =====  =============  ============  =============  ============
-VDD    587.1          839           733.9          1,048
-VSS    587.1          839           733.9          1,048
+VDD    587.2          839           733.9          1,048
+VSS    587.2          839           733.9          1,048
 =====  =============  ============  =============  ============
 
-Of the 587.1 mW, the top's own cells take 26.4 mW and each partition copy 70.1
+Of the 587.2 mW, the top's own cells take 26.4 mW and each partition copy 70.1
 mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
 10.7 mV (1.52%) on VDD and 9.7 mV (1.38%) on VSS in the top, from the bumps to
 the partitions' feed points, and 2.8 mV (0.40%) on each rail inside a
@@ -305,7 +309,7 @@ partition. Drop in the package is not part of these figures.
 
 The table gives each placement's drop at 1.25 times peak, which is 1.25 times
 the sum of the top's drop at that copy and the partition's own drop. It comes
-from run r5, and the limit is 3% of 0.70 V on each rail.
+from run r6, and the limit is 3% of 0.70 V on each rail.
 
 ============  ==========  ==========  ==========  ==========
 Copy          VDD top     VDD at      VSS top     VSS at
@@ -415,23 +419,21 @@ and sign-off parasitics, read flat.
 Class              Partition SS     Partition FF     Top SS           Top FF
 =================  ===============  ===============  ===============  ===============
 clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / 0.00
-address            0.00 / +0.53     0.00 / +0.24     0.00 / +1.53     0.00 / +0.76
-request            -0.01 / +0.01    -0.01 / 0.00     -0.01 / +5.10    0.00 / +4.82
-read data          0.00 / +0.56     0.00 / +0.24     0.00 / +1.59     0.00 / +0.77
+address            0.00 / +0.53     0.00 / +0.24     0.00 / +1.47     0.00 / +0.73
+request            -0.01 / +0.01    -0.01 / 0.00     -0.01 / +1.66    -0.01 / +0.77
+read data          0.00 / +0.56     0.00 / +0.24     0.00 / +1.60     0.00 / +0.77
 lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.62    -0.01 / +0.80
-register port                                        -0.01 / +0.30    -0.01 / +0.22
-scan and test      0.00 / +0.51     0.00 / +0.23     0.00 / +1.74     0.00 / +1.12
+register port                                        -0.01 / +0.46    0.00 / +0.20
+scan and test      0.00 / +0.51     0.00 / +0.23     0.00 / +1.75     -0.01 / +1.11
 =================  ===============  ===============  ===============  ===============
 
 Each entry gives the worst optimistic and the worst pessimistic arc of the
 class in ps, model less flat timing, from ``make timing-model-check`` on the
-hand-off of run r5. One arc misses the 5 ps bar: the top's hold arc of
-``wr_valid`` (falling) at SS is 5.10 ps larger in the model than in flat
-timing (401.60 against 396.50 ps), so the model asks the chip for 5.1 ps more
-hold than the block needs; its rising arc is 4.77 ps larger, and at FF the
-setup arc of ``rst_n`` (falling) 4.82 ps. In run r4 all three agreed within
-1.5 ps. The cause was not found, and ``make handoff`` exits nonzero on this
-check. A negative difference on a setup, hold or late delay arc,
+hand-off of run r6. Every arc of both models lies within 1.75 ps of flat
+timing. The top's model and its check time every gate input as switching
+alone, as sign-off does. In run r5 the model writer had joined two inputs of
+one gate that ``wr_valid`` reaches, and wrote that hold arc 5.10 ps above flat
+timing (run t09). A negative difference on a setup, hold or late delay arc,
 or a positive one on an early delay arc, is optimistic.
 
 - Apply the chip's cell derates to the models' delay arcs, as to any cell, and
@@ -440,14 +442,14 @@ or a positive one on an early delay arc, is optimistic.
   Each input's buffer stands at its pin, so the view gives every input 0.6 to
   1.4 fF and no wire behind it. ``make view-timing-check`` holds the top's
   timing through the views to flat timing at every input of all eight copies:
-  in run r5 they agree within 0.7 ps in every mode at SS and FF.
+  in run r6 they agree within 0.7 ps in every mode at SS and FF.
 - Inside the block, each lane runs from one copy's ``pt_out`` into the next
   copy's ``pt_in`` with no cell between. The partition's constraints budget the
   pair: ``pt_out`` holds a minimum output delay of -20 ps, so it keeps 20 ps of
   hold for the next copy, and ``pt_in`` counts on the specification's 0 ps. The
   top's layout must clock a capturing copy no more than 20 ps after the
-  launching one, which ``scripts/clock_arrival.tcl`` checks (12.0 ps at most in
-  run r5). The partition's standalone SDC carries both budgets.
+  launching one, which ``scripts/clock_arrival.tcl`` checks (13.8 ps at most in
+  run r6). The partition's standalone SDC carries both budgets.
 
 
 Estimates and open items
@@ -461,10 +463,10 @@ The SRAMs have typical views only, so the following figures are estimates:
   typical view.
 - SRAM power. It is 58.9 mW of each partition's 70.1 mW (34.1 mW from the
   typical view and 24.8 mW from the sign-off allowance of 2.5 mW for each
-  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 587.1 mW, so the
+  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 587.2 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r5:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r6:
 
 - drc fails rule M4.W.3 with 9,307 markers (8,425 in run r4), each on the M4 enclosure of a grid
   via that lands on an SRAM power pin inside a partition copy. The check draws

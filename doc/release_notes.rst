@@ -2,6 +2,95 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.3.1
+=============
+
+Release 1.3.1 closes two items that release 1.3 left open: the paths on which
+hold slack falls the most from global route to sign-off had no margin of their
+own, and the top's timing model missed the 5 ps bar on one arc. Its commit is
+the one that adds this section, and run r6 rebuilt it from a clean checkout of
+4c4bdbc. The later commits change documents and records, and the timing model
+check (18e3165), with which ``make handoff`` was run again. The partition
+is release 1.3's, and its final database is the same file. The testbench and
+the bench section of ``design.json`` are those of release 1.2. The development
+record is ``runs/t09_write_gate_margin.rst``, the rebuild's
+``runs/r6_release.rst``.
+
+Changes
+-------
+
+- The top's layout constraints keep 6 ps more hold margin, 22 ps in all, on
+  paths launched from the spines' write-gated command registers and captured
+  in another clock branch. Every fall of hold slack beyond the top's 16 ps
+  margin in run r4, trial e1 of run t07 and trials a and i of run t08 was on
+  such a path, most of them scan links (up to 21.7 ps), while every other kind
+  of path fell by 16.0 ps at most.
+  The margin is a minimum delay on those paths, which sign-off does not read.
+  It costs 173 hold buffers.
+- The top's timing model is written, and checked against flat timing, with
+  every gate input switching alone, as sign-off's timer times it. The model
+  writer had timed two inputs of one AO32 that ``wr_valid`` reaches as one
+  switch, and wrote that hold arc 5.1 ps above flat timing. The router's own
+  command is reached through ``tools/layout_commands.tcl``.
+- The flow's hooks reach the router's own commands (the partition's tree
+  repair and routed repair, and the trial buffers at the top's partition
+  pins) through the same file in ``tools/``. Both final databases of release
+  1.3 were laid out again with it, each the same file as before.
+- ``scripts/hold_drift_by_branch.py`` sorts the fall of hold slack from
+  global route to sign-off by the clock branches of each path's ends.
+
+Interface change
+----------------
+
+None. L is 521.9 ps at SS, 393.0 ps at TT and 320.0 ps at FF (``reg_clk``
+69.6, 50.2 and 39.2 ps), within 0.2 ps of release 1.3's. The ports, their
+budgets and the outlines and pins of both levels are unchanged. The top's
+timing model moved on the arcs that joined inputs had changed. Written again
+from run r5's files, its hold arcs of ``rq_addr``, ``rq_tag``, ``rq_valid``
+and ``test_mode`` fell by up to 20.85 ps at SS (run t09).
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r6), and also
+  under ``signoff run --release`` (29 checks, record included).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 9,307 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
+  9,307 on such pins. Every other check passes. Under ``signoff run
+  --release``, run alone after the rebuild in its checkout, it gives
+  SIGNOFF FAIL on that drc row alone, with the same 9,307 markers, 29 checks
+  passed and the record 20 of 20 (``runs/r6_release.rst``, section Top release run).
+- Hold buffers: 580 in each partition copy and 3,847 at the top (fewer than
+  3,885, aim 2,000 missed), 8,487 in the block.
+- Sign-off: setup +37.5 ps and hold +9.4 ps at the top, +125.9 ps and +8.1 ps
+  at the partition. Flat timing +24.4 and +3.2 ps in every mode at SS and FF.
+- Both timing models lie within 1.75 ps of flat timing at SS and FF, and
+  ``make handoff`` passes. The model check now reads every end of a reset's
+  bound, since a bound that ignores clock latency orders its ends by slack
+  and not by the capture clock that the model subtracts; it had read the
+  top's ``rst_n`` setup arc 6.13 ps below the model on the rebuild's
+  hand-off. ``make handoff`` was run again with that change (commit
+  18e3165), which touches no layout or sign-off input.
+- Open: partition utilization is 41.5% against 47%.
+
+Release 1.3 against 1.3.1:
+
+===============================================  ==============  ==============
+Figure                                           1.3 (run r5)    1.3.1 (run r6)
+===============================================  ==============  ==============
+hold buffers, top                                3,674           3,847
+hold buffers, block                              8,314           8,487
+block standard-cell area (um2)                   19,739.9        19,746.8
+block power at the workload (mW)                 587.1           587.2
+cells placed, all levels                         133,716         133,901
+top setup and hold, sign-off (ps)                +29.5, +8.9     +37.5, +9.4
+flat setup at SS and hold at FF (ps)             +28.5, +7.3     +24.4, +3.2
+arrival target L at SS, TT and FF (ps)           522.1, 393.1,   521.9, 393.0,
+                                                 320.0           320.0
+timing models, largest difference (ps)           5.10            1.75
+===============================================  ==============  ==============
+
 Release 1.3
 ===========
 
@@ -250,9 +339,11 @@ Commits
   whose later commits change documents and records only)
 - Release 1.2: 60da5fd (layout, views and sign-off of run r4 from b3990b0,
   whose later commits change documents and records only)
-- Release 1.3: the commit that adds its section (layout, views and sign-off
-  of run r5 from 8768829, whose later commits change documents and records
-  only)
+- Release 1.3: 99c64bb (layout, views and sign-off of run r5 from 8768829,
+  whose later commits change documents and records only)
+- Release 1.3.1: the commit that adds its section (layout, views and sign-off
+  of run r6 from 4c4bdbc, whose later commits change documents, records and
+  the timing model check)
 
 Release 1.0.1
 =============
@@ -288,8 +379,9 @@ release run of a level, ``signoff run signoff/NAME.toml --release --out
 build/signoff/release_NAME``, reads the same build; the top's took 97 minutes
 with ``-j 12`` in release 1.2. Each release's flow, constraints and scripts
 are all in its commit, so an older release builds from its own checkout with
-the same commands: release 1.2 from 60da5fd, release 1.3 from the commit of
-its section. Run r5 used ``SIGNOFF_FLAGS="--record -j 12"``.
+the same commands: release 1.2 from 60da5fd, release 1.3 from 99c64bb and
+release 1.3.1 from the commit of its section. Runs r5 and r6 used
+``SIGNOFF_FLAGS="--record -j 12"``.
 
 Release 1.0
 ===========

@@ -222,3 +222,15 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - not run
      - n/a
      - :doc:`t09_write_gate_margin`
+   * - r6
+     - both
+     - clean rebuild of 4c4bdbc with --record (release 1.3.1): partition SIGNOFF PASS (also --release), its
+       final database r5's; top SIGNOFF OPEN (drc, tool row), under --release SIGNOFF FAIL on that row alone;
+       make handoff passes after the model check's fix (18e3165)
+     - +37.5 (sign-off, top); partition +125.9
+     - 0
+     - +9.4 (sign-off, top); partition +8.1; flat +3.2
+     - n/a
+     - 9,307 M4.W.3 markers on SRAM pins
+     - 4,736.4 (top), 1,876.3 (partition)
+     - :doc:`r6_release`

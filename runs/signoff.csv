@@ -4,19 +4,19 @@ moab_pbuf,bench_idle_read_latency,13
 moab_pbuf,bench_window_end_ns,8395
 moab_pbuf,bench_window_start_ns,2395
 moab_pbuf,bench_write_read_pct,100
-moab_pbuf,cell_area_um2,4729.47
+moab_pbuf,cell_area_um2,4736.42
 moab_pbuf,core_area_um2,292381
 moab_pbuf,die_area_um2,292381
 moab_pbuf,excepted_endpoints,1788
 moab_pbuf,exceptions,11
-moab_pbuf,hold_slack_ns,0.008886
+moab_pbuf,hold_slack_ns,0.009426
 moab_pbuf,max_delays_ns,1
 moab_pbuf,period_ns,1
-moab_pbuf,power_mw,587.112
-moab_pbuf,setup_slack_ns,0.029455
+moab_pbuf,power_mw,587.152
+moab_pbuf,setup_slack_ns,0.03749
 moab_pbuf,synth_cells,18559
 moab_pbuf,timed_endpoints,63926
-moab_pbuf,wire_length_um,911733
+moab_pbuf,wire_length_um,911942
 pbuf_partition,bench_cycles,9078
 pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395
