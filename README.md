@@ -84,11 +84,13 @@ area and power recovery of release 1.3: every hold repair of both levels runs wi
 margin names the figure that set it, and the block's hold buffers (8,487 against 22,573), standard-cell area
 and power are below release 1.2's. The paths on which hold falls the most from global route to sign-off, those
 launched from the spines' write-gated registers into other clock branches (most of them scan links), keep 6 ps
-more at the top's repairs: 22 ps, which covers the largest fall of that kind on any layout (21.7 ps). In run r6
-none of them lies under 22 ps at global route, and their worst hold at sign-off is +18.3 ps (run t09).
-Both timing models lie within 1.75 ps of flat timing at SS and FF, and `make handoff` passes: the top's model and its check now time every gate input alone, as sign-off does, and the check reads every end of a reset's bound (run t09, `runs/r6_release.rst`).
-The partition's whole sign-off gives SIGNOFF PASS, also under `--release`. The top's passes every check but
-drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20; `runs/r6_release.rst`, section Top release run).
+more at the top's repairs: 22 ps, which covers the largest fall of that kind on every layout measured (21.7 ps). In run r6
+none of them lies under 22 ps at global route, and their worst hold at sign-off is +18.3 ps (run t09). Both
+timing models lie within 1.75 ps of flat timing at SS and FF, and `make handoff` passes: the top's model and
+its check time every gate input alone, as sign-off does, and the check reads every end of a reset's bound
+(run t09, `runs/r6_release.rst`). The partition's whole sign-off gives SIGNOFF PASS, also under `--release`.
+The top's passes every check but drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks
+passed, record 20 of 20; `runs/r6_release.rst`, section Top release run).
 
 Open, each with its row in `signoff/pending`:
 
