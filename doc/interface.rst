@@ -421,7 +421,8 @@ Write port
   consecutive edges.
 - The block does not interpret the descriptor fields. They are stored and
   returned with the cell unchanged.
-- The block holds at most two accepted cells that have no address yet.
+- The block holds at most two accepted cells for which no slot has been
+  chosen, so up to three accepted cells can be without a launched address.
   ``wr_ready`` is low when both places may be taken at the next edge.
 
 Example of two back-to-back cells with idle banks:
@@ -465,8 +466,9 @@ Read request
   since. Other addresses are allowed and have defined outcomes (Where requests
   meet).
 - The block holds at most nine reads that have not issued, eight in the window
-  and one in the input register. ``rq_ready`` is low when no place is sure to
-  be free at the next edge.
+  and one in the input register. Outside reset, initialization and test,
+  ``rq_ready`` launched at an edge is low exactly when nine reads are held
+  after that edge (accepted and not yet issued).
 - The requester keeps at most 32 reads outstanding, one per tag. A read is
   outstanding from its acceptance to the edge at which its return is sampled.
 
@@ -524,8 +526,9 @@ Pass-through lanes
   from edge to edge.
 - Bits 511:0 (lane 0) cross the south row of partitions and bits 1023:512 (lane
   1) the north row. Each partition registers its lane once.
-- The lanes have no valid, no ready and no reset. They pass data in all modes
-  and during either reset.
+- The lanes have no valid, no ready and no reset. They pass data in the
+  ``func`` and ``mbist`` modes and during either reset. While ``test_mode`` is
+  high, ``pt_out`` follows the chains like the other outputs.
 
 
 Register port
@@ -605,7 +608,9 @@ Registers are 32 bits wide at byte addresses. Unused bits read 0.
   Writes to RO registers are ignored. Both are acknowledged.
 - A counter read returns the count at the core edge at which the access is
   performed, which lies between ``reg_req`` rising and ``reg_ack`` rising. A
-  write to ``LFSR_SEED`` takes effect while the access is performed.
+  read performed at edge p counts the cells accepted up to edge p-2 and the
+  returns launched up to edge p-3. A write to ``LFSR_SEED`` takes effect while
+  the access is performed.
 
 
 Where requests meet
@@ -627,8 +632,8 @@ Where requests meet
        was accepted
      - The order is free. The read returns the cell if the write reaches
        the bank first, and ``rd_error`` otherwise. If the address has not
-       been given out on ``wr_addr`` by the edge at which the read's
-       ``rd_valid`` is launched, ``rd_error`` is set.
+       been launched on ``wr_addr`` at or before the edge at which the
+       read's ``rd_valid`` is launched, ``rd_error`` is set.
    * - Read of a free slot (never written since the core reset, already
        read, or waiting in a slot cache)
      - ``rd_error`` is set at the normal latency. The free list is not
@@ -653,7 +658,7 @@ Where requests meet
      - The block does not look at tags and accepts reads while ``rq_ready``
        is high. The requester stops at 32. A tag reused while outstanding
        returns twice, in issue order, which the ports do not show.
-   * - Register access to a core register, started while the core is in
+   * - Register access to any address, started while the core is in
        reset
      - The access waits and completes after the core reset ends. A read
        returns the value after the reset, and a write takes effect after it.
@@ -674,7 +679,8 @@ Core reset
   at an earlier edge may be counted by the sender, and it is then discarded
   with the other accepted requests.
 - ``rd_valid`` and ``wr_addr_valid`` may still be launched at the first edge
-  after ``rst_n`` falls, for requests from before the reset. From the second
+  after ``rst_n`` falls. Such a launch is a whole return or address of a
+  request from before the reset, and the neighbours ignore it. From the second
   edge they stay low until new requests are accepted.
 - A core reset discards the accepted cells that have no address yet, the stored
   cells (all slots become free, and a read of an address given out before the
@@ -686,11 +692,12 @@ Core reset
 - The lanes go on passing data.
 - After ``rst_n`` rises, each bank sweeps its free list and the slot caches are
   filled. ``wr_ready``, ``rq_ready`` and ``STATUS[0]`` rise no earlier than 128
-  and within 200 ``clk`` cycles, or that long after ``mbist_en`` and
-  ``test_mode`` are both low if one is still high. The lower bound is the sweep
-  of the 128 link words, so a ready that rises earlier shows a sweep that did
-  not run. A request offered in the first cycle in which a ready is high
-  is accepted as usual.
+  and within 200 ``clk`` cycles, counted from the first ``clk`` edge after
+  ``rst_n`` rises, as edge 1, to the edge that launches the ready. If
+  ``mbist_en`` or ``test_mode`` is still high, they rise that long after both
+  are low. The lower bound is the sweep of the 128 link words, so a ready that
+  rises earlier shows a sweep that did not run. A request offered in the first
+  cycle in which a ready is high is accepted as usual.
 
 Register reset
 --------------
@@ -709,7 +716,9 @@ Register reset
 Minimum lengths
 ---------------
 
-Both clocks must run while either reset is low.
+Either clock may stop while no register access is in progress and, for
+``clk``, while the core is idle. Both clocks must run while either reset is
+low.
 
 .. list-table::
    :header-rows: 1

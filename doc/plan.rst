@@ -268,8 +268,9 @@ through one register in the middle of the partition to ``pt_out``.
 Throughput
 ==========
 
-The specification asks for a write and a read on 95 of every 100 cycles with
-random read addresses. The sizes below give that with margin.
+The specification asks for a write and a read on 95 of every 100 cycles, in
+every window of 100 cycles, with random read addresses. The sizes below give
+that with margin.
 
 - Each command keeps its bank busy four cycles. A write and a read in each
   cycle therefore keep at most 8 of the 32 banks busy. The 32 banks follow from
