@@ -50,9 +50,9 @@ set_input_delay {*}$core -max [expr {max(550, $half)}] [get_ports {pt_in[*]}]
 set_output_delay {*}$core -max [expr {max(550, $half)}] [get_ports {pt_out[*]}]
 # Between abutted copies a lane runs from pt_out straight into the next copy's pt_in, with no cell at the top
 # to repair it, so its hold is budgeted as a pair. pt_out holds its data at least 20 ps past the reference
-# edge (73 ps at FF in run t08). pt_in counts on none of it, as the specification's input budget asks, which
-# leaves 8 ps beyond the 12 ps by which the clock arrival check lets the capturing copy's clk pin trail the
-# launching copy's.
+# edge (73 ps at FF in run t08). pt_in counts on none of it, as the specification's input budget asks. The
+# 20 ps cover the 20 ps by which the clock arrival check lets the capturing copy's clk pin trail the launching
+# copy's, with nothing to spare.
 set_output_delay {*}$core -min -20 [get_ports {pt_out[*]}]
 set_input_delay {*}$core -min 0 [get_ports {pt_in[*]}]
 
