@@ -8,7 +8,8 @@ shows it (R1 to R12). A second reading of the plan found three more cases
 (S1 to S3), and a reading of release 1.0 as a chip integrator reads it found
 two (T1, T2). The plan of release 1.2, which recovers the top's hold, area and
 power, was read in the same way and gave five (U1 to U5), and so was the plan of release 1.3, which repairs
-hold without padding (V1 to V5). Each fix below is now part of the design specification or the
+hold without padding (V1 to V5). A reading of release 1.3.1's memory test sequence against
+its timing modes found one more (W1). Each fix below is now part of the design specification or the
 interface specification. The last column names the testbench run, layout
 check or script that covers the case.
 
@@ -294,3 +295,19 @@ check or script that covers the case.
      - Both levels leave ``mbist_en`` free in their repairs, which time the
        MBIST and the traffic paths together.
      - sign-off slack and flat timing in ``mbist`` of run t08
+   * - W1
+     - Every mode held ``mbist_en`` constant, so nothing timed its changes, yet
+       it reached registers at both levels as if it were a ``clk`` input. The
+       allocator saw its rise from two registers on separate paths. With one
+       cycle of skew between them the rise is missed, and after the test the
+       readies rise without a core reset, over slot caches that the partitions
+       refill again.
+     - serious
+     - ``mbist_en`` passes one two-flop synchronizer in the core domain, and
+       the acceptance, the allocator and every partition take its output on
+       timed paths. Only the ready outputs also take the pin, and no request
+       may be offered while it is high. ``func`` leaves ``mbist_en`` free and
+       bounds it to 1.0 ns as an asynchronous input.
+     - sign-off crossing check of the top with ``mbist_en`` named asynchronous
+       (it fails on the RTL of release 1.3.1, run r7), sign-off of both levels
+       in ``func`` with ``mbist_en`` free, mbist runs of the testbench

@@ -141,16 +141,19 @@ in    reg_clk  4.0 ns       4.0 ns      ``reg_req``, ``reg_we``, ``reg_addr``,
                                         ``reg_wdata``
 out   reg_clk  4.0 ns       4.0 ns      ``reg_ack``, ``reg_rdata``
 in    clk      400 ps       4.0 ns      ``test_mode``, ``scan_en``,
-                                        ``mbist_en``, ``scan_in[34:0]``
+                                        ``scan_in[34:0]``
 out   clk      400 ps       4.0 ns      ``mbist_done``, ``mbist_fail``,
                                         ``scan_out[34:0]``
 in    reg_clk  4.0 ns       4.0 ns      ``scan_reg_en``, ``scan_in[35]``
 out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ====  =======  ===========  ==========  ========================================
 
-``rst_n`` and ``reg_rst_n`` have no budget. Their assertion is bounded to 1.0
-ns from the pin to the synchronizers, and they have no hold check. The test
-inputs are constant by case analysis in the modes that do not use them. At the
+``rst_n``, ``reg_rst_n`` and ``mbist_en`` are asynchronous and have no
+budget. The assertion of each reset is bounded to 1.0 ns from the pin to its
+synchronizer. ``mbist_en`` is bounded to 1.0 ns from the pin to its
+synchronizer and to the ready outputs, in both directions. None of the three
+has a hold check. The test inputs are constant by case analysis in the modes
+that do not use them. At the
 sign-off of run r6 the block met every budget with a worst setup slack of
 +37.5 ps and a worst hold slack of +9.4 ps over every mode and corner. Flat
 timing of both levels gives +24.4 ps and +3.2 ps.
@@ -268,7 +271,8 @@ Each partition runs March C- on its 12 SRAMs in parallel, and the top combines
 the eight results. Chip test control runs it as follows:
 
 1. Bring the core out of reset and let it go idle, with every accepted cell's
-   address out and every accepted read returned. ``test_mode`` is low.
+   address out and every accepted read returned. ``test_mode`` is low, and
+   ``wr_valid`` and ``rq_valid`` stay low until step 5 is done.
 2. Raise ``mbist_en``. The readies fall, and ``wr_addr_valid`` and ``rd_valid``
    stay low.
 3. Wait for ``mbist_done``, which rises within 3,000 ``clk`` cycles.

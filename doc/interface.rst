@@ -388,9 +388,9 @@ Test and memory test
    * - ``mbist_en``
      - in
      - 1
-     - static
+     - async
      - west
-     - 40%
+     -
      - run the memory test
    * - ``mbist_done``
      - out
@@ -408,7 +408,8 @@ Test and memory test
      - memory test found a fault
 
 Static inputs are constant in each timing mode. They change only between modes,
-as the sections Resets and Test describe.
+as the sections Resets and Test describe. ``mbist_en`` may change at any time
+relative to ``clk``, as the section Memory test describes.
 
 
 Write port
@@ -794,6 +795,12 @@ Memory test
   returned), and ``test_mode`` must be low.
 - ``wr_ready`` and ``rq_ready`` fall when ``mbist_en`` rises, and
   ``wr_addr_valid`` and ``rd_valid`` stay low while it is high.
+- ``mbist_en`` is asynchronous to ``clk``. The readies take the pin, and the
+  rest of the block takes it through a two-flop synchronizer, two edges after
+  the pin changes. ``STATUS[0]`` falls one edge after that. The block can
+  still accept a transfer in those two edges, so ``wr_valid`` and ``rq_valid``
+  must be low at every edge from the last one before ``mbist_en`` rises until
+  it falls.
 - Each partition runs March C- on its 12 SRAMs in parallel. ``mbist_done``
   rises within 3,000 ``clk`` cycles of ``mbist_en`` rising. ``mbist_fail`` is
   valid while ``mbist_done`` is high and is 1 when any SRAM miscompared.

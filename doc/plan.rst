@@ -327,8 +327,8 @@ SRAMs 10%.
      - Case analysis
      - Use
    * - ``func``
-     - scan_en=0, scan_reg_en=0, test_mode=0, mbist_en=0
-     - traffic
+     - scan_en=0, scan_reg_en=0, test_mode=0; mbist_en free
+     - traffic, and the start and end of a self-test
    * - ``scan_shift``
      - test_mode=1, mbist_en=0; scan_en and scan_reg_en free
      - chains shift and capture at 100 MHz
@@ -344,10 +344,13 @@ control state (valid bits, counters, state machines) has a reset. The
 synchronized core reset reaches each partition's ``rst_n`` through one register
 per column stage. ``wr_ready`` and ``rq_ready`` are the AND of their flop, the
 core reset synchronizer's output, ``~test_mode`` and ``~mbist_en``, so they
-fall as soon as a core reset arrives. The resets' behaviour, minimum lengths
+fall as soon as a core reset or a self-test starts. ``mbist_en`` is
+asynchronous to ``clk``. Apart from that gate the block takes it through one
+two-flop synchronizer, whose output feeds the acceptance of both requests, the
+allocator and every partition's ``mbist_en``. The resets' behaviour, minimum lengths
 and sequences are given in the interface specification, section Resets.
-Asynchronous paths and the register crossing are bounded by ``set_max_delay``
-of 1.0 ns with ``set_false_path -hold``.
+Asynchronous paths (both resets and ``mbist_en``) and the register crossing
+are bounded by ``set_max_delay`` of 1.0 ns with ``set_false_path -hold``.
 
 
 Floorplan
@@ -509,8 +512,10 @@ budgets therefore meets flat timing.
   keeps 420 ps, and the two together leave 130 ps spare for the abutment. At
   the block's edges the 550 ps covers the top port's budget and 100 ps for the
   margin buffer.
-- ``test_mode`` and ``mbist_en`` are constant by case analysis in each mode,
-  and the scan enables in ``func`` and ``mbist``. In ``scan_shift`` the scan
+- ``test_mode`` is constant by case analysis in each mode, ``mbist_en`` in
+  ``scan_shift`` and ``mbist``, and the scan enables in ``func`` and ``mbist``.
+  In ``func`` the partition's ``mbist_en`` comes from the top's synchronizer
+  and is timed with its budget. In ``scan_shift`` the scan
   enables are free with their 40% budget at both levels, so that the shift
   cycle, the capture cycle and the enables' own transitions are all timed at
   the 100 MHz test clock. Scan ports are timed in ``scan_shift`` and split the
@@ -634,8 +639,8 @@ Test
 - Each partition's MBIST engine runs March C- on its 12 SRAMs in parallel,
   through muxes in each bank in front of the SRAM pins, and reports done and
   fail. The top ANDs the eight done outputs and ORs the fail outputs.
-- Test control holds a flag that is set when ``mbist_en`` rises while the core
-  is out of reset and cleared by a core reset. While it is set the readies and
+- Test control holds a flag that is set when the synchronized ``mbist_en``
+  rises while the core is out of reset and cleared by a core reset. While it is set the readies and
   ``STATUS[0]`` stay low. Traffic therefore cannot resume over slot caches that
   predate the test without a core reset.
 

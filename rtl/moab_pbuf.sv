@@ -63,10 +63,13 @@ module moab_pbuf
 
   // TEST CONTROL
   logic                  core_rst_n;
+  logic                  core_mbist_en;
   logic                  reg_domain_rst_n;
   logic [COLUMNS-1:0]    column_rst_n;
   logic                  buffer_ready;
   logic                  window_ready;
+  logic                  core_wr_ready;
+  logic                  core_rq_ready;
   logic [PARTITIONS-1:0] part_mbist_done;
   logic [PARTITIONS-1:0] part_mbist_fail;
 
@@ -78,10 +81,13 @@ module moab_pbuf
     .test_mode        (test_mode),
     .mbist_en         (mbist_en),
     .core_rst_n       (core_rst_n),
+    .core_mbist_en    (core_mbist_en),
     .reg_domain_rst_n (reg_domain_rst_n),
     .column_rst_n     (column_rst_n),
     .buffer_ready     (buffer_ready),
     .window_ready     (window_ready),
+    .core_wr_ready    (core_wr_ready),
+    .core_rq_ready    (core_rq_ready),
     .wr_ready         (wr_ready),
     .rq_ready         (rq_ready),
     .part_mbist_done  (part_mbist_done),
@@ -113,7 +119,7 @@ module moab_pbuf
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr_valid),
-    .wr_ready     (wr_ready),
+    .wr_ready     (core_wr_ready),
     .wr_data      (wr_data),
     .wr_queue     (wr_queue),
     .wr_length    (wr_length),
@@ -140,7 +146,7 @@ module moab_pbuf
     .clk               (clk),
     .rst_n             (core_rst_n),
     .rq_valid          (rq_valid),
-    .rq_ready          (rq_ready),
+    .rq_ready          (core_rq_ready),
     .rq_addr           (rq_addr),
     .rq_tag            (rq_tag),
     .window_ready      (window_ready),
@@ -185,7 +191,7 @@ module moab_pbuf
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .mbist_en          (mbist_en),
+    .mbist_en          (core_mbist_en),
     .head_accept       (write_accept),
     .head_queue        (head_queue),
     .head_length       (head_length),
@@ -444,7 +450,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[0]),
     .mbist_fail   (part_mbist_fail[0])
   );
@@ -481,7 +487,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[1]),
     .mbist_fail   (part_mbist_fail[1])
   );
@@ -518,7 +524,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[2]),
     .mbist_fail   (part_mbist_fail[2])
   );
@@ -555,7 +561,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[3]),
     .mbist_fail   (part_mbist_fail[3])
   );
@@ -592,7 +598,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),
     .scan_out     (scan_out[19:16]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[4]),
     .mbist_fail   (part_mbist_fail[4])
   );
@@ -629,7 +635,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:20]),
     .scan_out     (scan_out[23:20]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[5]),
     .mbist_fail   (part_mbist_fail[5])
   );
@@ -666,7 +672,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[27:24]),
     .scan_out     (scan_out[27:24]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[6]),
     .mbist_fail   (part_mbist_fail[6])
   );
@@ -703,7 +709,7 @@ module moab_pbuf
     .scan_en      (scan_en),
     .scan_in      (scan_in[31:28]),
     .scan_out     (scan_out[31:28]),
-    .mbist_en     (mbist_en),
+    .mbist_en     (core_mbist_en),
     .mbist_done   (part_mbist_done[7]),
     .mbist_fail   (part_mbist_fail[7])
   );

@@ -62,7 +62,7 @@ if {[catch {
   foreach copy $copies {
     set inputs {}
     foreach pin [get_pins $copy/* -filter "direction == input"] {
-      if {[regsub {^.*/} [get_full_name $pin] {}] ni {clk test_mode scan_en mbist_en}} {
+      if {[regsub {^.*/} [get_full_name $pin] {}] ni {clk test_mode scan_en}} {
         lappend inputs $pin
       }
     }

@@ -8,12 +8,11 @@ source $::env(DESIGN_DIR)/../../constraints/moab_pbuf/flow.sdc
 # so that repair does not chase them at 1 GHz, which no mode asks for.
 set_max_delay 10000 -from [get_ports scan_en]
 
-# MBIST HOLD
-# mbist_en is left free as well, so that hold repair sees the MBIST paths beside traffic's. Without the
-# repair's padding nothing else would give those paths their hold. Its paths are bounded like scan_en's.
-unset_case_analysis [get_ports mbist_en]
-set_max_delay 10000 -from [get_ports mbist_en]
-
+# Layout builds one netlist for every mode. scan_en stays free so that the shift paths get hold repair, and
+# mbist_en as in func. test_mode is a constant in every sign-off mode, and 0 here as in traffic. A free
+# test_mode would leave 70 ps from its port to the ready outputs through the reset bypass, a path that no mode
+# has. The bypass itself is timed at sign-off in scan_shift.
+set_case_analysis 0 [get_ports test_mode]
 # WRITE-GATED COMMAND REGISTERS
 # Hold slack on paths launched from a spine's write-gated command registers and captured outside that gate's
 # branch falls the most from global route to sign-off, mostly on scan links: 20.9 ps (run t08, trial i),
