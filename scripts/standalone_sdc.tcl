@@ -131,6 +131,7 @@ set lines [split [read $stream] \n]
 close $stream
 set out [open $::env(OUT) w]
 set replaced 0
+set output_arrivals [dict create]
 foreach line $lines {
   if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> \
       command kind value middle pin rest]} {
@@ -147,6 +148,9 @@ foreach line $lines {
       error "no clock arrives at the reference pin $pin"
     }
     set value [expr { $kind eq "input" ? $value + $arrival : $value - $arrival }]
+    if {$kind eq "output" && $side eq "min" && [regexp {\[get_ports \{([^\}]+)\}\]} $rest -> port]} {
+      dict set output_arrivals $port $arrival
+    }
     puts $out "$command [format %.4f $value] $middle $rest"
     incr replaced
   } elseif {[string match "# generated-by*" $line] || [string match "# libraries*" $line]} {
@@ -155,6 +159,33 @@ foreach line $lines {
     puts $out $line
   }
 }
+
+# BOUNDS THAT IGNORE CLOCK LATENCY
+# Such a bound from an input to an output port takes the output's delay without the reference pin's arrival,
+# which the number above now holds. Each of those paths gets the bound less that arrival, from and to its own
+# ports, which takes precedence over the bound from the input alone.
+set bounded 0
+foreach command [split [string map [list "\\\n" ""] [join $lines \n]] \n] {
+  if {![regexp {^set_max_delay } $command] || ![regexp {(^| )-ignore_clock_latency( |$)} $command]} {
+    continue
+  }
+  if {[regexp {(^| )-(to|through|rise_to|fall_to|rise_from|fall_from)( |$)} $command]} {
+    continue
+  }
+  if {![regexp {\s(\S+)\s*$} $command -> bound] || ![string is double -strict $bound]} {
+    error "a bound that ignores clock latency has no value: $command"
+  }
+  foreach {match input} [regexp -all -inline {get_ports \{([^\}]+)\}} $command] {
+    foreach end [get_fanout -from [get_ports $input] -endpoints_only -flat] {
+      set port [get_full_name $end]
+      if {[dict exists $output_arrivals $port]} {
+        puts $out [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_ports {%s}\] %.4f" \
+          $input $port [expr { $bound - [dict get $output_arrivals $port] }]]
+        incr bounded
+      }
+    }
+  }
+}
 close $out
 file delete $written
-puts "wrote $::env(OUT): $replaced port delays counted from the clock ports"
+puts "wrote $::env(OUT): $replaced port delays counted from the clock ports, $bounded bounds to outputs"
