@@ -2,6 +2,94 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 takes ``mbist_en`` as an asynchronous input. Every timing mode had
+held it constant, so nothing timed its changes, yet it reached registers at
+both levels as a ``clk`` input, and one cycle of skew between two of them could
+let the readies rise after a self-test without a core reset (design review
+W1). Its commit is the one that adds this section, and run r7 rebuilt it from
+a clean checkout of 26f3f5a. The later commit 9ba1fca fixes the standalone
+constraints of ``make handoff``, which was run again with it, and changes no
+layout or sign-off input. The partition's RTL and final database are those of
+release 1.3. The development and rebuild record is ``runs/r7_release.rst``.
+
+Changes
+-------
+
+- The top's test control takes ``mbist_en`` through one two-flop
+  synchronizer. Its output drives the allocator, the acceptance of both
+  requests and every partition's ``mbist_en``. Only the ready outputs also take
+  the pin, so they still fall as it rises.
+- ``func`` leaves ``mbist_en`` free at both levels. At the top it has no budget
+  and is bounded to 1.0 ns with no hold check, as the resets are. In the
+  partition its boundary register is timed with the 40% budget. The flow's
+  constraints free it as ``func`` does.
+- The top's sign-off configuration names ``mbist_en`` as an asynchronous input
+  with a synchroniser scheme. The crossing check fails on the RTL of release
+  1.3.1 (37 registers and partition pins take the pin) and passes on this one.
+- ``scripts/clock_arrival.tcl`` counts the partitions' ``mbist_en`` pins with
+  the spine, since no mode holds them constant now.
+- The standalone constraints keep the value of a bound that ignores clock
+  latency on paths into output ports. Without this the read-back of
+  ``mbist_en``'s path to the readies differed by 478 ps.
+- The top was laid out again. Its hold buffers fell from 3,847 to 2,832.
+
+Interface change
+----------------
+
+- ``mbist_en`` is asynchronous, with no budget, in the interface's port table
+  and the integration notes' budget table. The block takes it two ``clk``
+  edges after the pin changes, and ``STATUS[0]`` falls one edge after that.
+  ``wr_valid`` and ``rq_valid`` must be low from the last edge before
+  ``mbist_en`` rises until it falls. The readies still fall as it rises, and
+  the other rules of the memory test hold as before.
+- L is 516.5 ps at SS, 387.3 ps at TT and 313.8 ps at FF (``reg_clk`` 66.5,
+  48.3 and 37.8 ps), 5.4, 5.7 and 6.2 ps earlier than release 1.3.1's. The
+  chip's tree must balance the neighbours' registers to it, and the standalone
+  constraints of ``make handoff`` carry it.
+- The ports, the other budgets and the outlines and pins of both levels are
+  unchanged. The top's scan chain 32 is one flop longer and now inverts, and
+  chain 34 is one flop longer and no longer inverts (integration notes,
+  section Scan).
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r7), and also
+  under ``signoff run --release`` (29 checks, record 19 of 19).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 8,503 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
+  8,503 on such pins. Every other check passes, the crossing check with
+  ``mbist_en`` among them.
+- Hold buffers: 580 in each partition copy and 2,832 at the top (aim 2,000
+  missed), 7,472 in the block.
+- Sign-off: setup +47.1 ps and hold +5.4 ps at the top, +125.9 ps and +8.1 ps
+  at the partition. Flat timing +39.4 and +5.5 ps in every mode at SS and FF.
+- Both timing models lie within 1.69 ps of flat timing at SS and FF, and
+  ``make handoff`` passes at 9ba1fca.
+- Open: partition utilization is 41.5% against 47%. The drift of hold slack
+  from global route to sign-off was not measured on this layout.
+
+Release 1.3.1 against 1.4:
+
+===============================================  ==============  ==============
+Figure                                           1.3.1 (run r6)  1.4 (run r7)
+===============================================  ==============  ==============
+hold buffers, top                                3,847           2,832
+hold buffers, block                              8,487           7,472
+block standard-cell area (um2)                   19,746.8        19,619.9
+block power at the workload (mW)                 587.2           585.9
+cells placed, all levels                         133,901         132,716
+top setup and hold, sign-off (ps)                +37.5, +9.4     +47.1, +5.4
+flat setup at SS and hold at FF (ps)             +24.4, +3.2     +39.4, +5.5
+arrival target L at SS, TT and FF (ps)           521.9, 393.0,   516.5, 387.3,
+                                                 320.0           313.8
+timing models, largest difference (ps)           1.75            1.69
+===============================================  ==============  ==============
+
 Release 1.3.1
 =============
 

@@ -234,3 +234,16 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 9,307 M4.W.3 markers on SRAM pins
      - 4,736.4 (top), 1,876.3 (partition)
      - :doc:`r6_release`
+   * - r7
+     - both
+     - ``mbist_en`` through a synchronizer (26f3f5a): the top's crossing check with ``mbist_en`` asynchronous
+       fails on release 1.3.1's RTL and passes; clean rebuild with --record (release 1.4): partition SIGNOFF
+       PASS (also --release), its final database r5's; top SIGNOFF OPEN (drc, tool row); make handoff passes
+       after the standalone constraints' fix (9ba1fca)
+     - +47.1 (sign-off, top); partition +125.9
+     - 0
+     - +5.4 (sign-off, top); partition +8.1; flat +5.5
+     - n/a
+     - 8,503 M4.W.3 markers on SRAM pins
+     - 4,609.5 (top), 1,876.3 (partition)
+     - :doc:`r7_release`

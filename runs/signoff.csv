@@ -4,19 +4,19 @@ moab_pbuf,bench_idle_read_latency,13
 moab_pbuf,bench_window_end_ns,8395
 moab_pbuf,bench_window_start_ns,2395
 moab_pbuf,bench_write_read_pct,100
-moab_pbuf,cell_area_um2,4736.42
+moab_pbuf,cell_area_um2,4609.47
 moab_pbuf,core_area_um2,292381
 moab_pbuf,die_area_um2,292381
-moab_pbuf,excepted_endpoints,1788
-moab_pbuf,exceptions,11
-moab_pbuf,hold_slack_ns,0.009426
+moab_pbuf,excepted_endpoints,1794
+moab_pbuf,exceptions,13
+moab_pbuf,hold_slack_ns,0.005442
 moab_pbuf,max_delays_ns,1
 moab_pbuf,period_ns,1
-moab_pbuf,power_mw,587.152
-moab_pbuf,setup_slack_ns,0.03749
-moab_pbuf,synth_cells,18559
-moab_pbuf,timed_endpoints,63926
-moab_pbuf,wire_length_um,911942
+moab_pbuf,power_mw,585.946
+moab_pbuf,setup_slack_ns,0.047146
+moab_pbuf,synth_cells,18582
+moab_pbuf,timed_endpoints,63967
+moab_pbuf,wire_length_um,909058
 pbuf_partition,bench_cycles,9078
 pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395
@@ -32,5 +32,5 @@ pbuf_partition,period_ns,1
 pbuf_partition,power_mw,70.0919
 pbuf_partition,setup_slack_ns,0.125867
 pbuf_partition,synth_cells,7935
-pbuf_partition,timed_endpoints,25961
+pbuf_partition,timed_endpoints,25962
 pbuf_partition,wire_length_um,326862
