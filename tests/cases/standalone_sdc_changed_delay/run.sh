@@ -39,7 +39,7 @@ export LEVEL=pbuf_partition MODE=func CORNER=SS LAYOUT="$scratch/layout.odb" \
   PARASITICS="$fixture/levels/pbuf_partition/parasitics/SS.spef" SLACKS="$scratch/slacks.tsv" \
   PROJECT_DIR="$scratch/project"
 OUT="$scratch/func.sdc" "$timer" -exit "$repo/scripts/standalone_sdc.tcl" > "$scratch/write.log" 2>&1
-grep '^wrote .*: 4 port delays counted from the clock ports$' "$scratch/write.log"
+grep '^wrote .*: 4 port delays counted from the clock ports, 0 bounds to outputs$' "$scratch/write.log"
 
 run_check() {
   status=0
