@@ -63,7 +63,10 @@ Status
   marks 8,503 via enclosures on the SRAM power pins inside the partition
   copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
   8,503 on such pins. Every other check passes, the crossing check with
-  ``mbist_en`` among them.
+  ``mbist_en`` among them. Under ``signoff run --release``, run after the
+  rebuild in its checkout, it gives SIGNOFF FAIL on that drc row alone, with
+  the same 8,503 markers, 29 checks passed and the record 20 of 20
+  (``runs/r7_release.rst``, section Top release run).
 - Hold buffers: 580 in each partition copy and 2,832 at the top (aim 2,000
   missed), 7,472 in the block.
 - Sign-off: setup +47.1 ps and hold +5.4 ps at the top, +125.9 ps and +8.1 ps

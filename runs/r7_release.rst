@@ -65,7 +65,8 @@ Release 1.4 was rebuilt from a fresh checkout of 26f3f5a with an empty ``HOME``,
 ``make signoff SIGNOFF_FLAGS="--record -j 12"``, with no other run beside it, from 18:38 to 20:00 (1 hour
 22 minutes). The partition's final database is the same file as in runs r5 and r6 (SHA-1 of ``6_final.odb``
 9a8d0bb), and the top's is new (2e0f1eb); a layout of the same commit in another checkout gave the same file.
-The record rewrote the rows of ``runs/signoff.csv``.
+The record rewrote the rows of ``runs/signoff.csv``. The release runs followed in the same checkout, one
+level at a time. ``make handoff`` ran before them, and again at 9ba1fca beside them.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,10 @@ The record rewrote the rows of ``runs/signoff.csv``.
      - summary OPEN on partition utilization alone (listed); ``make signoff`` exits 0
    * - partition: ``signoff run --release``
      - SIGNOFF PASS, 29 checks passed, record 19 of 19 (6 minutes with ``-j 12``)
+   * - top: ``signoff run --release``
+     - SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20 (47 minutes with ``-j 12``, its drc
+       2,808 s): rule M4.W.3 with the same 8,503 markers, the listed 'tool:' row, which a release run does not
+       admit
    * - ``make handoff``
      - failed at 26f3f5a on the top's standalone SDC (below); passed at 9ba1fca, every arc of both models
        within 1.69 ps
@@ -93,6 +98,24 @@ The worst setup path, +47.1 ps at SS in ``func`` and ``mbist``, runs from ``rq_v
 ``u_read_window.input_addr[7]``. The worst hold, +5.4 ps at FF in every mode, runs from ``pt_in[20]`` into
 ``u_part_0/pt_in[20]``, a lane from the west ports into the first copy. The paths from the
 spines' write-gated registers into other branches were not measured in this run.
+
+Top release run
+---------------
+
+The top's ``signoff run signoff/moab_pbuf.toml --release -j 12 --out build/signoff/release_moab_pbuf`` ran
+after the partition's, in the rebuild's checkout of 26f3f5a. Its last lines::
+
+    FAIL  drc          3 of 4 items passed, 2808 s
+            fail rule/M4.W.3: 8503 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (48.87, 362.66) in moab_pbuf, ... and 8500 more; stock blocks have none
+            [open: tool: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL moab_pbuf (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The lines are folded and the bracketed reason is shortened. This fifth try of the 'tool:' row gave 8,503
+markers, all of them on the partitions' SRAM pins (``make nested-pin-markers``). With that row open the block
+is not signed off.
 
 Hold buffers
 ------------

@@ -238,7 +238,8 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - both
      - ``mbist_en`` through a synchronizer (26f3f5a): the top's crossing check with ``mbist_en`` asynchronous
        fails on release 1.3.1's RTL and passes; clean rebuild with --record (release 1.4): partition SIGNOFF
-       PASS (also --release), its final database r5's; top SIGNOFF OPEN (drc, tool row); make handoff passes
+       PASS (also --release), its final database r5's; top SIGNOFF OPEN (drc, tool row), under --release
+       SIGNOFF FAIL on that row alone; make handoff passes
        after the standalone constraints' fix (9ba1fca)
      - +47.1 (sign-off, top); partition +125.9
      - 0

@@ -48,7 +48,7 @@ are typical only, so every figure on a path through an SRAM, and the SRAM power,
 | Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,935 at synthesis | r7 | yes |
 | Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,582 at synthesis | r7 | yes |
 | Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r7 | yes |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row) | r7 | no |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row), and under `--release` SIGNOFF FAIL on that row alone | r7 | no |
 
 The power split is sign-off's instance power, on the boundary loads of release 1.2. The IR drop for each rail
 of each placement is in the integration notes, section Power.
@@ -91,7 +91,8 @@ from global route to sign-off, those launched from the spines' write-gated regis
 (most of them scan links), keep 6 ps more at the top's repairs: 22 ps, which covers the largest fall of that
 kind on every layout measured (21.7 ps, run t09). Both timing models lie within 1.69 ps of flat timing at SS
 and FF, and `make handoff` passes. The partition's whole sign-off gives SIGNOFF PASS, also under `--release`.
-The top's passes every check but drc (`runs/r7_release.rst`).
+The top's passes every check but drc, and so does its release run (SIGNOFF FAIL on drc alone, 29 checks
+passed, record 20 of 20; `runs/r7_release.rst`, section Top release run).
 
 Open, each with its row in `signoff/pending`:
 
@@ -99,8 +100,8 @@ Open, each with its row in `signoff/pending`:
   sits on the M4 enclosure of a grid via that lands on an SRAM power pin inside a partition copy. The sign-off
   command draws a black box's pins only for macros that the top itself places, so the row's reason starts with
   'tool:', and `make nested-pin-markers` places every marker on such a pin and stands in. The partition's own
-  drc, which draws those pins, passes. Because of this row the top gives SIGNOFF OPEN, and the block is not
-  signed off.
+  drc, which draws those pins, passes. Because of this row the top gives SIGNOFF OPEN, and SIGNOFF FAIL under
+  `--release`, and the block is not signed off.
 - Partition utilization, 41.5% against 47%. The logic is about a third of the estimate, and no logic is
   added to reach a size.
 
