@@ -1757,6 +1757,23 @@ module pbuf_tb;
     traffic(600, 100, 90);
     read_all("after self-test");
 
+    // requests offered from the cycle in which mbist_en rises, with the core idle: the readies are low, so
+    // none is taken, and no address or return comes out while mbist_en is high
+    traffic(300, 100, 90);
+    drain("before a self-test with requests offered");
+    @(negedge clk);
+    mbist_en = 1'b1;
+    rq_mode  = READ_ANY;
+    wr_offer = 1'b1;
+    rq_offer = 1'b1;
+    wait_self_test(1'b0);
+    wr_offer = 1'b0;
+    rq_offer = 1'b0;
+    end_self_test();
+    drain("after a self-test with requests offered");
+    rq_mode  = READ_LIVE;
+    check_registers(3'b001);
+
     // the core reset given while mbist_en is still high restarts the test
     self_test(1'b0);
     core_reset(CORE_RESET_NS);
