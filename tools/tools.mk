@@ -281,27 +281,31 @@ xcheck-%: $(CELL_MODELS) FORCE
 	    $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/$*.log,four-state check ($*))
 
 # SIGN-OFF SCRIPTS
-# Flat timing and clock arrival across both levels, from each level's last whole sign-off run, in the
-# router's timer, which reads the partitions' parasitics by instance path in seconds where sta takes
-# minutes. FLAT_TIMER=sta runs the same scripts in OpenSTA. Each mode and corner is a session of its own.
+# Flat timing and clock arrival across both levels, from each level's last whole sign-off run. Clock arrival
+# runs in the router's timer, which reads the partitions' parasitics by instance path in seconds where sta
+# takes minutes. Flat timing runs in OpenSTA: for a path from an input port to an output port, the router's
+# timer takes the reference register's late arrival at the input and its early one at the output with no
+# reconvergence credit, which read mbist_en to wr_ready 76 ps worse than sign-off in setup and in hold.
+# FLAT_TIMER=sta runs clock arrival in OpenSTA too. Each mode and corner is a session of its own.
 FLAT_TIMER ?= $(LAYPNR)
+FLAT_TIMING_TIMER ?= sta
 flat_corner = $(lastword $(subst _, ,$(1)))
 flat_mode = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
 
-# $(call flat_session,SCRIPT) runs scripts/SCRIPT.tcl for the MODE_CORNER that names the target's folder.
+# $(call flat_session,SCRIPT,TIMER) runs scripts/SCRIPT.tcl for the MODE_CORNER that names the target's folder.
 define flat_session
 	@mkdir -p $(@D) && rm -f $@
 	@status=0; TOP_RUN=$(SIGNOFF_TOP) PARTITION_RUN=$(SIGNOFF_PARTITION) MODE=$(call flat_mode,$*) \
-	    CORNER=$(call flat_corner,$*) WORK=$(@D) $(FLAT_TIMER) -no_init -threads $(TOOL_THREADS) \
+	    CORNER=$(call flat_corner,$*) WORK=$(@D) $(2) -no_init -threads $(TOOL_THREADS) \
 	    -exit scripts/$(1).tcl > $(@D)/$(1).log 2>&1 || status=$$?; \
 	    grep -E '^(pass|FAIL|cannot run)' $(@D)/$(1).log; exit $$status
 endef
 
 $(BUILD)/scripts/flat_timing/%/flat_timing.tsv: FORCE
-	$(call flat_session,flat_timing)
+	$(call flat_session,flat_timing,$(FLAT_TIMING_TIMER))
 
 $(BUILD)/scripts/clock_arrival/%/clock_arrival.tsv: FORCE
-	$(call flat_session,clock_arrival)
+	$(call flat_session,clock_arrival,$(FLAT_TIMER))
 
 # The placed-design check of the partition, run on its final DEF. It judges other items too, and only its
 # utilization and plain channels are taken from its log, so its own status is not used here.
