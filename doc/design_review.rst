@@ -303,11 +303,10 @@ check or script that covers the case.
        readies rise without a core reset, over slot caches that the partitions
        refill again.
      - serious
-     - ``mbist_en`` passes one two-flop synchronizer in the core domain, and
-       the acceptance, the allocator and every partition take its output on
-       timed paths. Only the ready outputs also take the pin, and no request
-       may be offered while it is high. ``func`` leaves ``mbist_en`` free and
-       bounds it to 1.0 ns as an asynchronous input.
-     - sign-off crossing check of the top with ``mbist_en`` named asynchronous
-       (it fails on the RTL of release 1.3.1, run r7), sign-off of both levels
-       in ``func`` with ``mbist_en`` free, mbist runs of the testbench
+     - ``func`` times ``mbist_en`` as a ``clk`` input with the test ports'
+       40% budget. The readies take the pin, and the acceptance of both
+       requests takes the same readies as the ports. The allocator and every
+       partition take one register of it.
+     - sign-off of both levels in ``func`` with ``mbist_en`` timed (run r8),
+       the mbist run of the testbench, whose requests offered from the cycle
+       of the rise until the test is done fail on release 1.4's RTL

@@ -144,18 +144,18 @@ in    reg_clk  4.0 ns       4.0 ns      ``reg_req``, ``reg_we``, ``reg_addr``,
                                         ``reg_wdata``
 out   reg_clk  4.0 ns       4.0 ns      ``reg_ack``, ``reg_rdata``
 in    clk      400 ps       4.0 ns      ``test_mode``, ``scan_en``,
-                                        ``scan_in[34:0]``
+                                        ``mbist_en``, ``scan_in[34:0]``
 out   clk      400 ps       4.0 ns      ``mbist_done``, ``mbist_fail``,
                                         ``scan_out[34:0]``
 in    reg_clk  4.0 ns       4.0 ns      ``scan_reg_en``, ``scan_in[35]``
 out   reg_clk  4.0 ns       4.0 ns      ``scan_out[35]``
 ====  =======  ===========  ==========  ========================================
 
-``rst_n``, ``reg_rst_n`` and ``mbist_en`` are asynchronous and have no
-budget. The assertion of each reset is bounded to 1.0 ns from the pin to its
-synchronizer. ``mbist_en`` is bounded to 1.0 ns from the pin to its
-synchronizer and to the ready outputs, in both directions. None of the three
-has a hold check. The test inputs are constant by case analysis in the modes
+``rst_n`` and ``reg_rst_n`` are asynchronous and have no budget. The
+assertion of each reset is bounded to 1.0 ns from the pin to its synchronizer,
+with no hold check. ``mbist_en`` also reaches ``wr_ready`` and ``rq_ready``
+through the ready gate in the same cycle, so that path has 70 ps from pin to
+pin (1,000 ps less 400 ps, 500 ps and 30 ps of uncertainty). The test inputs are constant by case analysis in the modes
 that do not use them. At the sign-off of run r7 the block met every budget
 with a worst setup slack of +47.1 ps and a worst hold slack of +5.4 ps over
 every mode and corner. Flat timing of both levels gives +39.4 ps and +5.5 ps.
@@ -273,8 +273,7 @@ Each partition runs March C- on its 12 SRAMs in parallel, and the top combines
 the eight results. Chip test control runs it as follows:
 
 1. Bring the core out of reset and let it go idle, with every accepted cell's
-   address out and every accepted read returned. ``test_mode`` is low, and
-   ``wr_valid`` and ``rq_valid`` stay low until step 5 is done.
+   address out and every accepted read returned. ``test_mode`` is low.
 2. Raise ``mbist_en``. The readies fall, and ``wr_addr_valid`` and ``rd_valid``
    stay low.
 3. Wait for ``mbist_done``, which rises within 3,000 ``clk`` cycles.
@@ -286,10 +285,11 @@ the eight results. Chip test control runs it as follows:
 The test destroys the stored cells, so the core reset in step 6 is required,
 and the readies stay low until it has finished. It may also come before step 5,
 since the free-list sweep waits until ``mbist_en`` and ``test_mode`` are both
-low, but it then restarts the test until ``mbist_en`` falls. ``mbist_en`` may
-change at any time relative to ``clk``. The block takes it through a two-flop
-synchronizer, and only the readies take the pin. The ``func`` mode leaves it
-free, so its changes are timed into the synchronizer and the partitions. The
+low, but it then restarts the test until ``mbist_en`` falls. ``mbist_en`` is
+an input on ``clk`` with the test ports' budget. The readies take the pin, so
+no request is accepted at an edge at which it is high, and the rest of the block
+takes it through one register. The ``func`` mode leaves it free, so its changes
+are timed into that register, the acceptance and the ready outputs. The
 ``mbist`` timing mode times the engines at 1.0 GHz, with ``mbist_en`` at 1 and
 ``scan_en`` and ``test_mode`` at 0.
 

@@ -388,9 +388,9 @@ Test and memory test
    * - ``mbist_en``
      - in
      - 1
-     - async
+     - clk
      - west
-     -
+     - 40%
      - run the memory test
    * - ``mbist_done``
      - out
@@ -408,8 +408,8 @@ Test and memory test
      - memory test found a fault
 
 Static inputs are constant in each timing mode. They change only between modes,
-as the sections Resets and Test describe. ``mbist_en`` may change at any time
-relative to ``clk``, as the section Memory test describes.
+as the sections Resets and Test describe. ``mbist_en`` changes within its
+budget on ``clk``, as the section Memory test describes.
 
 
 Write port
@@ -761,7 +761,8 @@ undefined.
 After MBIST a core reset alone is required. It may be given while ``mbist_en``
 is still high, because the sweep waits until ``mbist_en`` and ``test_mode`` are
 both low (S2). If ``mbist_en`` rises more than 4 ``clk`` cycles after ``rst_n``
-has risen, ``wr_ready``, ``rq_ready`` and ``STATUS[0]`` stay low from then
+has risen, ``wr_ready`` and ``rq_ready`` stay low from the rise, and
+``STATUS[0]`` from the edge after the first edge at which ``mbist_en`` is high,
 until the next core reset has finished its initialization. An ``mbist_en`` rise
 within those 4 cycles may be treated either way.
 
@@ -795,12 +796,11 @@ Memory test
   returned), and ``test_mode`` must be low.
 - ``wr_ready`` and ``rq_ready`` fall when ``mbist_en`` rises, and
   ``wr_addr_valid`` and ``rd_valid`` stay low while it is high.
-- ``mbist_en`` is asynchronous to ``clk``. The readies take the pin, and the
-  rest of the block takes it through a two-flop synchronizer, two edges after
-  the pin changes. ``STATUS[0]`` falls one edge after that. The block can
-  still accept a transfer in those two edges, so ``wr_valid`` and ``rq_valid``
-  must be low at every edge from the last one before ``mbist_en`` rises until
-  it falls.
+- ``mbist_en`` is an input on ``clk`` with 40% of the cycle. The readies take
+  the pin, so no transfer is accepted at the first edge at which it is high or
+  at any later edge while it stays high. The rest of the block takes it through
+  one register, and ``STATUS[0]`` falls at the edge after the first edge at
+  which ``mbist_en`` is high.
 - Each partition runs March C- on its 12 SRAMs in parallel. ``mbist_done``
   rises within 3,000 ``clk`` cycles of ``mbist_en`` rising. ``mbist_fail`` is
   valid while ``mbist_done`` is high and is 1 when any SRAM miscompared.

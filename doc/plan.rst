@@ -344,13 +344,17 @@ control state (valid bits, counters, state machines) has a reset. The
 synchronized core reset reaches each partition's ``rst_n`` through one register
 per column stage. ``wr_ready`` and ``rq_ready`` are the AND of their flop, the
 core reset synchronizer's output, ``~test_mode`` and ``~mbist_en``, so they
-fall as soon as a core reset or a self-test starts. ``mbist_en`` is
-asynchronous to ``clk``. Apart from that gate the block takes it through one
-two-flop synchronizer, whose output feeds the acceptance of both requests, the
-allocator and every partition's ``mbist_en``. The resets' behaviour, minimum lengths
-and sequences are given in the interface specification, section Resets.
-Asynchronous paths (both resets and ``mbist_en``) and the register crossing
-are bounded by ``set_max_delay`` of 1.0 ns with ``set_false_path -hold``.
+fall as soon as a core reset or a self-test starts. The acceptance of both
+requests takes the same readies as the ports. ``mbist_en`` is an input on
+``clk`` with the test ports' 40% budget. Apart from the ready gate the block
+takes it through one register, which feeds the allocator and every partition's
+``mbist_en``. The path from the pin through the ready gate to ``wr_ready`` and
+``rq_ready`` has 70 ps (1.0 ns less the 400 ps input budget, the 500 ps output
+budget and 30 ps of setup uncertainty). A port buffer costs about 25 ps, so
+these three ports have none, and the gate stands at the pins on the west edge. The resets' behaviour, minimum lengths and sequences are
+given in the interface specification, section Resets. Asynchronous paths (both
+resets) and the register crossing are bounded by ``set_max_delay`` of 1.0 ns
+with ``set_false_path -hold``.
 
 
 Floorplan
@@ -514,7 +518,7 @@ budgets therefore meets flat timing.
   margin buffer.
 - ``test_mode`` is constant by case analysis in each mode, ``mbist_en`` in
   ``scan_shift`` and ``mbist``, and the scan enables in ``func`` and ``mbist``.
-  In ``func`` the partition's ``mbist_en`` comes from the top's synchronizer
+  In ``func`` the partition's ``mbist_en`` comes from a register of the top
   and is timed with its budget. In ``scan_shift`` the scan
   enables are free with their 40% budget at both levels, so that the shift
   cycle, the capture cycle and the enables' own transitions are all timed at
@@ -639,7 +643,7 @@ Test
 - Each partition's MBIST engine runs March C- on its 12 SRAMs in parallel,
   through muxes in each bank in front of the SRAM pins, and reports done and
   fail. The top ANDs the eight done outputs and ORs the fail outputs.
-- Test control holds a flag that is set when the synchronized ``mbist_en``
+- Test control holds a flag that is set when the registered ``mbist_en``
   rises while the core is out of reset and cleared by a core reset. While it is set the readies and
   ``STATUS[0]`` stay low. Traffic therefore cannot resume over slot caches that
   predate the test without a core reset.

@@ -68,8 +68,6 @@ module moab_pbuf
   logic [COLUMNS-1:0]    column_rst_n;
   logic                  buffer_ready;
   logic                  window_ready;
-  logic                  core_wr_ready;
-  logic                  core_rq_ready;
   logic [PARTITIONS-1:0] part_mbist_done;
   logic [PARTITIONS-1:0] part_mbist_fail;
 
@@ -86,8 +84,6 @@ module moab_pbuf
     .column_rst_n     (column_rst_n),
     .buffer_ready     (buffer_ready),
     .window_ready     (window_ready),
-    .core_wr_ready    (core_wr_ready),
-    .core_rq_ready    (core_rq_ready),
     .wr_ready         (wr_ready),
     .rq_ready         (rq_ready),
     .part_mbist_done  (part_mbist_done),
@@ -119,7 +115,7 @@ module moab_pbuf
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .wr_valid     (wr_valid),
-    .wr_ready     (core_wr_ready),
+    .wr_ready     (wr_ready),
     .wr_data      (wr_data),
     .wr_queue     (wr_queue),
     .wr_length    (wr_length),
@@ -146,7 +142,7 @@ module moab_pbuf
     .clk               (clk),
     .rst_n             (core_rst_n),
     .rq_valid          (rq_valid),
-    .rq_ready          (core_rq_ready),
+    .rq_ready          (rq_ready),
     .rq_addr           (rq_addr),
     .rq_tag            (rq_tag),
     .window_ready      (window_ready),

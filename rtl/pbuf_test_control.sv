@@ -16,8 +16,6 @@ module pbuf_test_control
 
   input  logic                  buffer_ready,
   input  logic                  window_ready,
-  output logic                  core_wr_ready,
-  output logic                  core_rq_ready,
   output logic                  wr_ready,
   output logic                  rq_ready,
 
@@ -42,14 +40,12 @@ module pbuf_test_control
     .rst_out_n (reg_domain_rst_n)
   );
 
-  // MBIST ENABLE SYNCHRONIZER
-  // mbist_en is asynchronous to clk. Every register that uses it, in the top and in the partitions, takes
-  // it from here. Only the ready outputs also take the pin.
-  pbuf_sync u_mbist_sync (
-    .clk      (clk),
-    .async_in (mbist_en),
-    .sync_out (core_mbist_en)
-  );
+  // MBIST ENABLE REGISTER
+  // mbist_en is a clk input with the test ports' budget. The ready gate takes the pin, and the allocator and
+  // the partitions take this one register of it.
+  always_ff @(posedge clk) begin
+    core_mbist_en <= mbist_en;
+  end
 
   // PARTITION RESETS
   // One register per column junction, eastwards. Column c leaves reset c+1 cycles after the top.
@@ -62,13 +58,10 @@ module pbuf_test_control
 
   // READY GATING
   // The synchronizer output asserts with rst_n itself, so no transfer is accepted on the edge at which
-  // the reset arrives. Acceptance takes the synchronized mbist_en, and the ports take the pin as well, so
-  // that the readies fall as soon as it rises. The two differ only while mbist_en is high, when no request
-  // is offered.
-  assign core_wr_ready = buffer_ready & core_rst_n & ~test_mode & ~core_mbist_en;
-  assign core_rq_ready = window_ready & core_rst_n & ~test_mode & ~core_mbist_en;
-  assign wr_ready      = core_wr_ready & ~mbist_en;
-  assign rq_ready      = core_rq_ready & ~mbist_en;
+  // the reset arrives. The readies take mbist_en from the pin, so they fall as soon as it rises, and the
+  // acceptance takes the same readies as the ports.
+  assign wr_ready = buffer_ready & core_rst_n & ~test_mode & ~mbist_en;
+  assign rq_ready = window_ready & core_rst_n & ~test_mode & ~mbist_en;
 
   // MBIST STATUS
   // The columns leave reset a cycle apart and finish a cycle apart, so a failing partition can report before

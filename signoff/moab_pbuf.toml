@@ -56,11 +56,6 @@ reason = "in scan test test_mode bypasses both reset synchronizers, so the reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "the self-test enable, asynchronous to clk, through one two-flop synchronizer that feeds the allocator and the partitions; the port itself reaches only the ready gate"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_core.acknowledge"]
 reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchronizer"
 

@@ -57,13 +57,15 @@ set_output_delay {*}$register -max 4000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
 # test ports, chain 35 and its enable on reg_clk
+# mbist_en also passes the ready gate to wr_ready and rq_ready in the same cycle, which leaves that path
+# 1000 - 400 - 500 - 30 = 70 ps from port to port.
 set core_chain_in {}
 set core_chain_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
     lappend core_chain_in "scan_in\[$chain\]"
     lappend core_chain_out "scan_out\[$chain\]"
 }
-set test_in [get_ports [concat {test_mode scan_en} $core_chain_in]]
+set test_in [get_ports [concat {test_mode scan_en mbist_en} $core_chain_in]]
 set_input_delay {*}$core -max $floor $test_in
 set_input_delay {*}$core -min 0 $test_in
 set test_out [get_ports [concat {mbist_done mbist_fail} $core_chain_out]]
@@ -80,13 +82,6 @@ set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # Release is timed by the synchronizers, so the reset inputs have no hold requirement.
 set_false_path -hold -from $resets
-
-# MBIST ENABLE
-# mbist_en is asynchronous to clk and has no budget. It reaches one two-flop synchronizer and, through the
-# ready gate, the ready outputs, and both are bounded to one core cycle. scan_shift and mbist hold it constant.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports mbist_en]
-# An asynchronous input has no hold requirement.
-set_false_path -hold -from [get_ports mbist_en]
 
 # REGISTER PORT CROSSING
 # Request and acknowledge cross through synchronizers, and the held address and data are stable for several

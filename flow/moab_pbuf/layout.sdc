@@ -8,11 +8,23 @@ source $::env(DESIGN_DIR)/../../constraints/moab_pbuf/flow.sdc
 # so that repair does not chase them at 1 GHz, which no mode asks for.
 set_max_delay 10000 -from [get_ports scan_en]
 
-# Layout builds one netlist for every mode. scan_en stays free so that the shift paths get hold repair, and
-# mbist_en as in func. test_mode is a constant in every sign-off mode, and 0 here as in traffic. A free
-# test_mode would leave 70 ps from its port to the ready outputs through the reset bypass, a path that no mode
-# has. The bypass itself is timed at sign-off in scan_shift.
-set_case_analysis 0 [get_ports test_mode]
+# RESET BYPASS
+# The flow's constraints hold test_mode at 0, which hides the paths from rst_n and reg_rst_n through the
+# reset bypass to the registers' synchronous resets. scan_shift times those paths against the resets' 1.0 ns
+# bound, so layout frees test_mode. Its own paths switch only between modes and no mode times them, so they
+# are bounded to the 10 ns shift period with no hold check.
+unset_case_analysis [get_ports test_mode]
+set_max_delay 10000 -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+
+# MBIST ENABLE TO THE READIES
+# mbist_en reaches wr_ready and rq_ready through the ready gate, a path between two ports whose delays count
+# from one reference register. The router's timer takes that register's late arrival at the input and its
+# early arrival at the output, 77 ps apart at SS, with no reconvergence credit. It then asks the path for
+# 85 ps of hold, where sign-off asks for the 8 ps of uncertainty, and a hold buffer there breaks the path's
+# 70 ps of setup. The repairs leave its hold to sign-off, which times it in func at every corner.
+set_false_path -hold -from [get_ports mbist_en] -to [get_ports {wr_ready rq_ready}]
+
 # WRITE-GATED COMMAND REGISTERS
 # Hold slack on paths launched from a spine's write-gated command registers and captured outside that gate's
 # branch falls the most from global route to sign-off, mostly on scan links: 20.9 ps (run t08, trial i),
