@@ -51,8 +51,7 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 # The logic fills under 4 % of the free area. A lower density and padding spread the allocator, whose
 # cluster otherwise crowds the global routes.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL      = $(DESIGN_DIR)/post_global_place_skip_io.tcl
-# mbist_en, wr_ready and rq_ready get no port buffers (pre_global_place.tcl).
-export PRE_GLOBAL_PLACE_TCL               = $(DESIGN_DIR)/pre_global_place.tcl
+# The path from mbist_en through the ready gate to wr_ready and rq_ready is built by hand (post_global_place.tcl).
 export POST_GLOBAL_PLACE_TCL              = $(DESIGN_DIR)/post_global_place.tcl
 export PLACE_DENSITY                      = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
