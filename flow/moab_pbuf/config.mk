@@ -59,7 +59,8 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
 # CLOCK TREE
 # LVT buffers with the skew bounded. The tree builder leads each partition's clock pin by the latest register
 # in its view, and the hook takes the pin back to the arrival target less the partition's mean insertion
-# delay. Timing is repaired only after the hook has read the constraints again on the built tree.
+# delay, with a lead for routing. Timing is repaired only after the hook has read the constraints again on the
+# built tree.
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -root_buf BUFx12f_ASAP7_75t_L -max_skew 25
 export PRE_CTS_TCL            = $(DESIGN_DIR)/pre_cts.tcl

@@ -9,10 +9,11 @@ estimate_parasitics -placement
 # The tree builder leads each partition's clk pin by the latest register in its view (max_clock_tree_path),
 # which is some 45 ps more than the partition's mean register arrival at the slow corner. The partition's
 # flops would then run that much ahead of the top's. Buffers in front of each pin take it back to the
-# arrival target less the partition's mean insertion delay, at the slow corner. Each buffer is tried in
-# two sizes and kept in the one that lands nearest the pin target, but never one that makes the pin late.
-# Routing moved every pin 0 to 19 ps later against the target than this step's placement estimate (run
-# t03), so a buffer that overshoots here lands later still, while a pin left early is pulled in.
+# arrival target less the partition's mean insertion delay, at the slow corner. Routing moves every pin 0 to
+# 19 ps later against the target than this step's placement estimate (run t03; 4 to 19 ps in run r8), so each
+# pin is aimed 10 ps ahead of its target, the middle of that range. Each buffer is tried in four sizes, whose
+# delays differ by a few ps, and kept in the one that lands nearest the aim, only if it lands nearer than
+# the pin stood without it.
 source [file join [file dirname [info script]] .. common layout_commands.tcl]
 proc slow_arrival { pin } {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
@@ -35,6 +36,7 @@ if { ![string is double -strict $insertion] || $insertion <= 0 } {
   utl::error FLW 912 "PARTITION_CLOCK_INSERTION is '$insertion'; the partition's views must state its mean insertion delay."
 }
 set target [mean_clock_arrival clk slow]
+set routing_lead 10
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] != "pbuf_partition" } {
@@ -46,15 +48,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   set first [slow_arrival $pin]
   for { set count 0 } { $count < 6 } { incr count } {
-    set gap [expr { $target - $insertion - [slow_arrival $pin] }]
+    set aim [expr { $target - $insertion - $routing_lead }]
     set best ""
-    set best_gap [expr { abs($gap) }]
-    foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    set best_gap [expr { abs($aim - [slow_arrival $pin]) }]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
       layout::begin_trial
       delay_pin $pin $cell clkdelay_${name}_$count $location
-      set left [expr { $target - $insertion - [slow_arrival $pin] }]
+      set left [expr { abs($aim - [slow_arrival $pin]) }]
       layout::undo_trial
-      if { $left >= 0 && $left < $best_gap } {
+      if { $left < $best_gap } {
         set best $cell
         set best_gap $left
       }
@@ -64,8 +66,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set_dont_touch [delay_pin $pin $best clkdelay_${name}_$count $location]
   }
-  utl::info FLW 913 [format "%s: clk pin %.1f ps, %.1f ps after %d buffers, target %.1f ps less insertion %.1f ps." \
-    $name $first [slow_arrival $pin] $count $target $insertion]
+  utl::info FLW 913 [format "%s: clk pin %.1f ps, %.1f ps after %d buffers, target %.1f ps less insertion %.1f ps and lead %.1f ps." \
+    $name $first [slow_arrival $pin] $count $target $insertion $routing_lead]
 }
 detailed_placement
 estimate_parasitics -placement
