@@ -12,14 +12,15 @@ tree and arrival target). Each partition's ``clk`` pin is reached at L less the
 partition's insertion delay I_p, so that the partition's flops arrive at L as
 well. The port budgets count from the mean arrival that the constraints find
 when the block is timed with its partitions as views, which sees only the top's
-own registers: 516.5 ps at SS, 387.3 ps at TT and 313.8 ps at FF in run r7's
-sign-off, release 1.4 (521.9, 393.0 and 320.0 ps in run r6's, release 1.3.1,
-and 506.2, 382.8 and 313.6 ps in run r4's, release 1.2). The clock arrival
-script's L, the mean over every register of the block with the partitions'
-flops, is 518.0 ps at SS and 316.7 ps at FF in run r7, 1.5 and 2.9 ps later,
-since the partitions' flops now arrive on average later than the
-top's own registers (in run r4 the two lay within 1 ps). Both figures are given
-in the integration notes.
+own registers: 515.8 ps at SS, 390.0 ps at TT and 319.0 ps at FF in run r8's
+sign-off, release 1.4.1 (516.5, 387.3 and 313.8 ps in run r7's, release 1.4,
+521.9, 393.0 and 320.0 ps in run r6's, release 1.3.1, and 506.2, 382.8 and
+313.6 ps in run r4's, release 1.2). The clock arrival script's L, the mean over
+every register of the block with the partitions' flops, is 515.5 ps at SS and
+319.9 ps at FF in run r8, 0.3 ps earlier and 0.9 ps later. In run r7 it lay 1.5
+and 2.9 ps later, since the partitions' flops arrived on average later than the
+top's own registers, and in run r4 the two lay within 1 ps. Both figures are
+given in the integration notes.
 
 Release 1.3 kept the partition's tree (mean register arrival 206.6 ps at SS
 and 121.8 ps at FF, 206.6 and 121.6 ps in run r4), and its top repairs hold
@@ -32,13 +33,13 @@ release 1.2, an interface change.
 Arrival target
 ==============
 
-The figures below come from run r7 (``make clock-arrival`` on the top's final
+The figures below come from run r8 (``make clock-arrival`` on the top's final
 netlist and sign-off parasitics, one session for each corner, with both levels'
 netlists and parasitics read flat). Arrivals are taken midway between early and
 late, with the 5 % derates of the constraints, in ``func`` mode. The typical
 corner was not measured. The tables of this section and the next are generated:
 ``make clock-notes-tables`` writes them with ``scripts/clock_notes_tables.py``
-from that script's output, and they were pasted here from run r7's.
+from that script's output, and they were pasted here from run r8's.
 
 .. list-table::
    :header-rows: 1
@@ -54,56 +55,56 @@ from that script's output, and they were pasted here from run r7's.
    * - top spine
      - ``clk``
      - SS
-     - 518.0
+     - 515.5
      - 2,431
-     - 499.5
-     - 531.7
-     - 18.5
+     - 501.0
+     - 529.4
+     - 14.4
    * - top port registers
      - ``clk``
      - SS
-     - 518.0
+     - 515.5
      - 884
-     - 503.7
-     - 526.8
-     - 14.3
+     - 505.3
+     - 526.9
+     - 11.4
    * - register port
      - ``reg_clk``
      - SS
-     - 66.5
+     - 69.1
      - 83
-     - 66.0
-     - 66.9
-     - 0.5
+     - 68.7
+     - 69.5
+     - 0.4
    * - top spine
      - ``clk``
      - FF
-     - 316.7
+     - 319.9
      - 2,431
-     - 299.6
-     - 321.4
-     - 17.1
+     - 308.4
+     - 328.8
+     - 11.5
    * - top port registers
      - ``clk``
      - FF
-     - 316.7
+     - 319.9
      - 884
-     - 308.0
-     - 320.2
-     - 8.7
+     - 311.6
+     - 326.7
+     - 8.3
    * - register port
      - ``reg_clk``
      - FF
-     - 37.8
+     - 39.2
      - 83
-     - 37.4
-     - 38.3
+     - 38.8
+     - 39.7
      - 0.5
 
-The skew of ``clk`` over the top's spine registers is 32.2 ps at SS and 21.8 ps
-at FF. The 884 port registers of the top lie within 14.3 ps of the script's L,
+The skew of ``clk`` over the top's spine registers is 28.4 ps at SS and 20.4 ps
+at FF. The 884 port registers of the top lie within 11.4 ps of the script's L,
 against the specification's 30 ps. In the ``scan_shift`` mode the partitions'
-flops lie up to 23.5 ps from L at SS (``u_part_0``), which is the block's worst.
+flops lie up to 25.7 ps from L at SS (``u_part_0``), which is the block's worst.
 
 
 Partition clock pins
@@ -112,9 +113,9 @@ Partition clock pins
 The partition's insertion delay I_p is its mean register clock arrival behind
 its ``clk`` pin, which the partition's view session records with each view:
 206.6 ps at SS and 121.8 ps at FF. In the top, with the wire into the pin, the
-measured I_p is 208.5 ps at SS and 123.5 ps at FF for every copy in ``func``
-(up to 211.4 and 123.8 ps in ``scan_shift``). The pin target is L - I_p, with
-the script's L.
+measured I_p is 206.8 to 209.0 ps at SS and 122.8 to 123.7 ps at FF in ``func``
+(up to 211.9 and 124.0 ps in ``scan_shift``). The pin target is L - I_p, with
+the script's L and each copy's measured I_p.
 
 .. list-table::
    :header-rows: 1
@@ -127,81 +128,87 @@ the script's L.
      - From its target (ps)
      - Flops at FF, worst from L (ps)
    * - ``u_part_0``
-     - 314.3
-     - +4.8
-     - 13.2
-     - 196.9
-     - +3.7
-     - 7.6
+     - 315.6
+     - +7.1
+     - 15.4
+     - 199.0
+     - +1.9
+     - 5.8
    * - ``u_part_1``
-     - 308.7
-     - -0.8
-     - 8.7
-     - 192.5
-     - -0.7
-     - 4.6
+     - 304.7
+     - -1.7
+     - 9.7
+     - 192.2
+     - -3.9
+     - 7.8
    * - ``u_part_2``
-     - 304.3
-     - -5.2
-     - 13.2
-     - 195.0
-     - +1.8
-     - 5.7
-   * - ``u_part_3``
-     - 303.0
-     - -6.5
-     - 14.5
-     - 193.8
-     - +0.6
-     - 4.5
-   * - ``u_part_4``
-     - 313.8
-     - +4.3
-     - 12.6
-     - 196.6
-     - +3.4
-     - 7.3
-   * - ``u_part_5``
-     - 306.6
-     - -3.0
-     - 10.9
-     - 190.2
-     - -3.0
-     - 6.8
-   * - ``u_part_6``
-     - 308.1
-     - -1.5
-     - 9.4
-     - 192.1
-     - -1.2
-     - 5.0
-   * - ``u_part_7``
-     - 299.0
-     - -10.5
+     - 298.0
+     - -10.6
      - 18.5
-     - 192.4
-     - -0.8
-     - 4.7
+     - 197.1
+     - +0.0
+     - 4.0
+   * - ``u_part_3``
+     - 310.5
+     - +1.9
+     - 10.3
+     - 205.1
+     - +8.0
+     - 11.9
+   * - ``u_part_4``
+     - 301.2
+     - -5.5
+     - 13.4
+     - 189.9
+     - -6.4
+     - 10.3
+   * - ``u_part_5``
+     - 311.5
+     - +3.5
+     - 11.9
+     - 197.0
+     - +0.2
+     - 4.1
+   * - ``u_part_6``
+     - 294.9
+     - -13.7
+     - 21.6
+     - 194.2
+     - -2.8
+     - 6.7
+   * - ``u_part_7``
+     - 305.4
+     - -3.2
+     - 11.2
+     - 200.3
+     - +3.2
+     - 7.1
 
-Every copy has its flops within 18.5 ps of L at SS and 7.6 ps at FF in
+Every copy has its flops within 21.6 ps of L at SS and 11.9 ps at FF in
 ``func``, against the 30 ps of the specification, and every pin lies within
-10.5 ps of its target. ``scripts/clock_arrival.tcl`` fails a layout in which a
+13.7 ps of its target. ``scripts/clock_arrival.tcl`` fails a layout in which a
 pin lies more than 15 ps from its target, the bound from which the partition
 takes its allowance for its context, or in which a copy that captures a lane
 is clocked more than 20 ps after the copy that launches it, the 20 ps that the
-partition's ``pt_out`` holds beyond what its ``pt_in`` counts on. In run r7 the
-largest such lag is 2.6 ps (``u_part_1`` to ``u_part_2`` at FF). The earliest
-pin is that of ``u_part_7`` at SS and that of ``u_part_5`` at FF, where in runs
-r4 to r6 it was that of ``u_part_2`` at both corners. Each pin takes one delay
-buffer in run r7, as in runs r4 to r6. In run t03 the tree step gave ``u_part_5``
-one, from placement estimates, and its pin landed 25.4 ps late (38.0 ps for its
-flops). A late capture takes hold margin from the spine into the partitions'
-input registers (review finding R12). The top's timer sees this through the
-views. Up to release 1.2 the layout constraints gave captures at the
-partitions' ``clk`` pins more hold uncertainty than the rest (3 ps in release
-1.2, 25 ps before); release 1.3 gives them none, since the pins' largest fall
-of hold slack from global route to sign-off, 10.3 ps on the first unpadded
-layout of run t08, lies under the top's 16 ps margin.
+partition's ``pt_out`` holds beyond what its ``pt_in`` counts on. An earlier
+whole rebuild in run r8, before the tree step aimed the pins ahead of their
+targets, failed in ``scan_shift`` at SS, with the pin of ``u_part_5`` 17.2 ps
+after its target and its latest flop 33.0 ps after L. In run r8 the largest lag
+of a capturing copy is 12.6 ps (``u_part_2`` to ``u_part_3`` at SS). The
+earliest pin is that of ``u_part_6`` at SS and that of ``u_part_4`` at FF. In
+run r7 it was that of ``u_part_7`` at SS and that of ``u_part_5`` at FF, and in
+runs r4 to r6 that of ``u_part_2`` at both corners. In run r8 the pins of
+``u_part_0``, ``u_part_3``, ``u_part_5`` and ``u_part_7`` take one delay buffer
+each and the other four none, where in runs r4 to r7 every pin took one. In run
+t03 the tree step gave ``u_part_5`` one, from placement estimates, and its pin
+landed 25.4 ps late (38.0 ps for its flops). A late capture takes hold margin
+from the spine into the partitions' input registers (review finding R12). The
+top's timer sees this through the views. Up to release 1.2 the layout
+constraints gave captures at the partitions' ``clk`` pins more hold uncertainty
+than the rest (3 ps in release 1.2, 25 ps before); release 1.3 gives them none,
+since the pins' largest fall of hold slack from global route to sign-off,
+10.3 ps on the first unpadded layout of run t08, lies under the top's 16 ps
+margin.
 
 
 How the trees are built
@@ -214,22 +221,31 @@ How the trees are built
 - The builder treats each partition ``clk`` pin as a sink with the latest
   register arrival of the view (``max_clock_tree_path``), which is more than
   I_p, so it leads the pins too much. Right after the tree is built, a hook
-  measures each pin at SS on placement estimates and puts LVT buffers in front
-  of it, beside it in the spine, while a ``BUFx2`` or ``BUFx4`` brings the pin
-  nearer L - I_p without making it late. Routing moves every pin later against
-  its target than this estimate, so a buffer that overshoots here lands later
-  still. The buffers are kept out of later repair. In run r7 every pin takes
-  one, and the estimate then put the pins 6 to 13 ps ahead of their target of
-  356.9 ps at SS; in run t04 no pin took one.
+  measures each pin at SS on placement estimates and aims it 10 ps ahead of
+  L - I_p. Routing moves every pin later against its target than this estimate
+  (3.7 to 19.4 ps in an earlier layout of run r8, 0 to 19 ps in run t03), and
+  the lead lies near the middle of that range.
+- The hook tries an LVT buffer in front of the pin, beside it in the spine, in
+  four sizes (``BUFx2``, ``BUFx4``, ``BUFx4f`` and ``BUFx6f``), whose delays
+  differ by a few ps. It keeps the size that lands nearest the aim if that is
+  nearer than the pin stands without it, and repeats until no buffer helps. The
+  buffers are kept out of later repair.
+- In run r8 the estimate gave L as 553.6 ps at SS, so with I_p of 206.6 ps the
+  aim was 337.0 ps. The pins of ``u_part_0``, ``u_part_3``, ``u_part_5`` and
+  ``u_part_7`` took one buffer each and the other four none, which left the
+  pins 2.1 to 18.1 ps ahead of their target of 347.0 ps. After routing they
+  lay 2.1 to 16.4 ps later against their targets than this estimate. In run
+  t04 no pin took a buffer.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- The extracted layout reads L 45.5 ps earlier than the placement estimates did
-  (518.0 against 563.5 ps at SS in run r7; 506.5 against 545.5 ps in run r4)
-  and the pins 32 to 46 ps earlier. At global route the estimate reads every
-  register's clock later still: 45 to 65 ps later than extraction on run r4's
-  layout (run t08), since it prices the tree's global routes on M4 and M5,
-  where detailed routing lays the trunks on M6 and M7, and about 40 ps in run
-  t04. The figures here are the extracted ones.
+- The extracted layout reads L 38.1 ps earlier than the placement estimates did
+  (515.5 against 553.6 ps at SS in run r8, 518.0 against 563.5 ps in run r7 and
+  506.5 against 545.5 ps in run r4) and the pins 24 to 36 ps earlier. At
+  global route the estimate reads every register's clock later still: 45 to
+  65 ps later than extraction on run r4's layout (run t08), since it prices the
+  tree's global routes on M4 and M5, where detailed routing lays the trunks on
+  M6 and M7, and about 40 ps in run t04. The figures here are the extracted
+  ones.
 
 ``scan_en`` is buffered as a high-fanout net that drives the ``clk`` registers'
 enables, the clock gates' test enables and the partitions' ``scan_en`` pins.
@@ -242,9 +258,9 @@ sign-off mode leaves both free.
 Run
 ===
 
-The figures come from run r7, the clean rebuild of release 1.4, in which the
+The figures come from run r8, the clean rebuild of release 1.4.1, in which the
 top was laid out through the flow in ``flow/moab_pbuf`` with the partition's
-views and GDS of the same run. Sign-off reads +47.1 ps of setup and +5.4 ps of
-hold on that layout. The tree step's estimates are from the layout log of run
-r7 (messages FLW-0913). Earlier runs' figures stand where a sentence names
-them.
+views and GDS of the same run. Sign-off reads +5.4 ps of setup (``mbist_en`` to
+``wr_ready``, ``func`` at SS) and +3.1 ps of hold on that layout. The tree
+step's estimates are from the layout log of run r8 (messages FLW-0913).
+Earlier runs' figures stand where a sentence names them.

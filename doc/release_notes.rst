@@ -2,6 +2,99 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 mends the memory test's start. In release 1.4 the ready outputs
+took ``mbist_en`` from the pin and the acceptance of both requests took it
+through a two-flop synchronizer, so for the two edges after the pin rose the
+block took requests that its ports showed as refused, and gave out their
+addresses and returns during the self-test. ``mbist_en`` is now a ``clk``
+input with the test ports' 40% budget, and the acceptance takes the same
+readies as the ports. Its commit is the one that adds this section, and run r8
+rebuilt it from a clean checkout of 603f718. The partition's RTL and final
+database are those of release 1.3. The record is ``runs/r8_release.rst``.
+
+Changes
+-------
+
+- Test control builds ``wr_ready`` and ``rq_ready`` from the ``mbist_en`` pin,
+  and the write input and the read window take those same readies. The
+  allocator and every partition take one register of ``mbist_en`` in place of
+  the synchronizer.
+- The top's constraints give ``mbist_en`` the test inputs' 40% input delay in
+  every mode that leaves it free. Its 1.0 ns bound, its hold exception and the
+  crossing entry that named it asynchronous are gone. From the pin through
+  the ready gate to the readies the path has 70 ps.
+- The layout builds that path by hand after global placement: the two ready
+  gates get a ``BUFx6f`` of their own on the pin's net beside the port buffer,
+  both ready outputs' port buffers are ``BUFx6f``, and the repairs leave the
+  path alone. They also leave its hold to sign-off, since the router's timer
+  reads a path between two ports 77 ps worse than sign-off.
+- The layout frees ``test_mode``, bounded to the 10 ns shift period with no
+  hold check, so that the paths from the resets through the reset bypass,
+  which ``scan_shift`` times, are repaired too.
+- The top's tree-stage hook aims each partition's ``clk`` pin 10 ps ahead of
+  its target and chooses among four buffer sizes.
+- The project's flat timing runs in OpenSTA, whose figures equal sign-off's on
+  the path above.
+- The testbench's ``mbist`` run offers both requests from the cycle in which
+  ``mbist_en`` rises until the test is done. It fails on release 1.4's RTL and
+  passes on this one.
+
+Interface change
+----------------
+
+- ``mbist_en`` is a ``clk`` input with 40% of the cycle in the interface's
+  port table and the integration notes' budget table. No transfer is accepted
+  at an edge at which it is high, and ``STATUS[0]`` falls at the edge after the
+  first such edge. The rule of release 1.4 that ``wr_valid`` and ``rq_valid``
+  stay low while ``mbist_en`` is high is withdrawn.
+- L is 515.8 ps at SS, 390.0 ps at TT and 319.0 ps at FF (``reg_clk``
+  69.1, 50.0 and 39.2 ps), against release 1.4's 516.5, 387.3 and
+  313.8 ps. The standalone constraints of ``make handoff`` carry it.
+- The ports, the other budgets and the outlines and pins of both levels are
+  unchanged. The top's scan chain 32 is one flop shorter (1,878) and no longer
+  inverts (integration notes, section Scan).
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r8), and also
+  under ``signoff run --release`` (29 checks, record 19 of 19).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 9,115 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
+  of them on such pins. Every other check passes. Its run under ``signoff run --release`` had not finished when this release was recorded (``runs/r8_release.rst``).
+- Hold buffers: 580 in each partition copy and 2,537 at the top (aim 2,000
+  missed), 7,177 in the block.
+- Sign-off: setup +5.4 ps and hold +3.1 ps at the top, +125.9 ps and +8.1 ps
+  at the partition. The top's worst setup path is ``mbist_en`` to ``wr_ready``,
+  65 ps of its 70. Flat timing +5.4 and +3.1 ps in every mode at
+  SS and FF.
+- Both timing models lie within 2.42 ps of flat timing at SS and FF, and
+  ``make handoff`` passes. The model check compares no combinational arc, such
+  as ``mbist_en`` to the readies.
+- Open: partition utilization is 41.5% against 47%. The drift of hold slack
+  from global route to sign-off was not measured on this layout.
+
+Release 1.4 against 1.4.1:
+
+===============================================  ==============  ==============
+Figure                                           1.4 (run r7)    1.4.1 (run r8)
+===============================================  ==============  ==============
+hold buffers, top                                2,832           2,537
+hold buffers, block                              7,472           7,177
+block standard-cell area (um2)                   19,619.9        19,594.7
+block power at the workload (mW)                 585.9           586.1
+cells placed, all levels                         132,716         132,428
+top setup and hold, sign-off (ps)                +47.1, +5.4     +5.4, +3.1
+flat setup at SS and hold at FF (ps)             +39.4, +5.5     +5.4, +3.1
+arrival target L at SS, TT and FF (ps)           516.5, 387.3,   515.8, 390.0,
+                                                 313.8           319.0
+timing models, largest difference (ps)           1.69            2.42
+===============================================  ==============  ==============
+
 Release 1.4
 ===========
 
