@@ -65,7 +65,10 @@ Status
 - ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
   marks 9,115 via enclosures on the SRAM power pins inside the partition
   copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
-  of them on such pins. Every other check passes. Its run under ``signoff run --release`` had not finished when this release was recorded (``runs/r8_release.rst``).
+  of them on such pins. Every other check passes. Under ``signoff run --release``, run after
+  the rebuild in its checkout, it gives SIGNOFF FAIL on that drc row alone, with
+  the same 9,115 markers, 29 checks passed and the record 20 of 20
+  (``runs/r8_release.rst``, section Top release run).
 - Hold buffers: 580 in each partition copy and 2,537 at the top (aim 2,000
   missed), 7,177 in the block.
 - Sign-off: setup +5.4 ps and hold +3.1 ps at the top, +125.9 ps and +8.1 ps

@@ -151,7 +151,9 @@ The release runs and ``make handoff`` followed in the same checkout.
    * - partition: ``signoff run --release``
      - SIGNOFF PASS, 29 checks passed, record 19 of 19 (with ``-j 4``, beside the top's release run)
    * - top: ``signoff run --release``
-     - started after the rebuild with ``-j 8``; every check but drc passed, record not yet reached, and its drc had not finished when this record was written
+     - SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20 (66 minutes with ``-j 8``, its drc
+       3,943 s): rule M4.W.3 with the same 9,115 markers, the listed 'tool:' row, which a release run does not
+       admit
    * - ``make handoff``
      - passed: every mode and corner of both standalone SDCs within 0.001 ps, every compared arc of both models within 2.42 ps (the top's ``rq_ready``, clock to output, SS); the check compares no combinational arc
 
@@ -170,6 +172,25 @@ The feedthrough's lines from sign-off (``func``, SS)::
                                         0.0054   slack (MET)
 
 The lines are shortened.
+
+Top release run
+---------------
+
+The top's ``signoff run signoff/moab_pbuf.toml --release -j 8 --out build/signoff/release_moab_pbuf`` ran
+after the rebuild, in its checkout of 603f718, beside the partition's release run and ``make handoff``. Its
+last lines::
+
+    FAIL  drc          3 of 4 items passed, 3943 s
+            fail rule/M4.W.3: 9115 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (48.87, 362.66) in moab_pbuf, ... and 9112 more; stock blocks have none
+            [open: tool: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL moab_pbuf (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The lines are folded and the bracketed reason is shortened. This sixth try of the 'tool:' row gave the same
+9,115 markers as the rebuild, all of them on the partitions' SRAM pins (``make nested-pin-markers``). With that
+row open the block is not signed off.
 
 Project scripts
 ---------------

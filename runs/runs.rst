@@ -253,7 +253,7 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - ``mbist_en`` timed as a ``clk`` input (61b8eac to 603f718): the bench's new ``mbist`` step fails on release
        1.4's RTL and passes; the ready feedthrough built by hand with a buffer at every port; the tree-stage hook
        aims the partitions' pins 10 ps ahead; clean rebuild with --record (release 1.4.1): partition SIGNOFF PASS
-       (also --release), its final database r5's; top SIGNOFF OPEN (drc, tool row); its --release run not finished; make handoff passes
+       (also --release), its final database r5's; top SIGNOFF OPEN (drc, tool row), under --release SIGNOFF FAIL on that row alone; make handoff passes
      - +5.4 (sign-off, top, the 70 ps feedthrough); partition +125.9
      - 0
      - +3.1 (sign-off, top); partition +8.1; flat +3.1

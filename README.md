@@ -48,7 +48,7 @@ are typical only, so every figure on a path through an SRAM, and the SRAM power,
 | Partition cells | at most 16,000 (twice the corrected plan of 7,763) | 7,935 at synthesis | r8 | yes |
 | Top cells of its own | at most 28,000 (twice the estimate of 14,000) | 18,397 at synthesis | r8 | yes |
 | Die area | partition 22,500 um2, top 292,382 um2 | 22,500 and 292,381 um2 | r8 | yes |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row); its release run had not finished | r8 | no |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, also under `--release`; top SIGNOFF OPEN (drc, a tool row), and under `--release` SIGNOFF FAIL on that row alone | r8 | no |
 
 The power split is sign-off's instance power, on the boundary loads of release 1.2. The IR drop for each rail
 of each placement is in the integration notes, section Power.
@@ -93,8 +93,9 @@ budget. The paths on which hold falls the most from global route to sign-off, th
 spines' write-gated registers into other clock branches (most of them scan links), keep 6 ps more at the
 top's repairs: 22 ps, which covers the largest fall of that kind on every layout measured (21.7 ps, run t09).
 Both timing models lie within 2.42 ps of flat timing at SS and FF, and `make handoff` passes. The partition's
-whole sign-off gives SIGNOFF PASS, also under `--release`. The top's passes every check but drc. Its release
-run had passed every check but drc, which had not finished, when this was written.
+whole sign-off gives SIGNOFF PASS, also under `--release`. The top's passes every check but drc, and so does
+its release run (SIGNOFF FAIL on drc alone, 29 checks passed, record 20 of 20; `runs/r8_release.rst`, section
+Top release run).
 
 Open, each with its row in `signoff/pending`:
 
