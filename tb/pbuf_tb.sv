@@ -1774,6 +1774,27 @@ module pbuf_tb;
     rq_mode  = READ_LIVE;
     check_registers(3'b001);
 
+    // mbist_en high for one cycle, then for two, with both requests offered from the rise until well after
+    // the fall: the readies stay low from the rise until the core reset, so none is taken
+    for (int width = 1; width <= 2; width++) begin
+      traffic(300, 100, 90);
+      drain("before a short self-test");
+      @(negedge clk);
+      mbist_en = 1'b1;
+      rq_mode  = READ_ANY;
+      wr_offer = 1'b1;
+      rq_offer = 1'b1;
+      cycles(width);
+      mbist_en = 1'b0;
+      cycles(30);
+      wr_offer = 1'b0;
+      rq_offer = 1'b0;
+      end_self_test();
+      drain("after a short self-test");
+      rq_mode  = READ_LIVE;
+      check_registers(3'b001);
+    end
+
     // the core reset given while mbist_en is still high restarts the test
     self_test(1'b0);
     core_reset(CORE_RESET_NS);
