@@ -306,7 +306,12 @@ check or script that covers the case.
      - ``func`` times ``mbist_en`` as a ``clk`` input with the test ports'
        40% budget. The readies take the pin, and the acceptance of both
        requests takes the same readies as the ports. The allocator and every
-       partition take one register of it.
-     - sign-off of both levels in ``func`` with ``mbist_en`` timed (run r8),
+       partition take one register of it. The ready flops load 0 at each edge
+       at which the pin or that register is high, so they hold the readies
+       low until the allocator's self-test flag does, however briefly
+       ``mbist_en`` is high.
+     - sign-off of both levels in ``func`` with ``mbist_en`` timed (run r9),
        the mbist run of the testbench, whose requests offered from the cycle
-       of the rise until the test is done fail on release 1.4's RTL
+       of the rise until the test is done fail on release 1.4's RTL, and
+       whose requests offered around an ``mbist_en`` high for one cycle and
+       then for two fail on release 1.4.1's RTL

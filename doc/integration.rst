@@ -291,9 +291,11 @@ and the readies stay low until it has finished. It may also come before step 5,
 since the free-list sweep waits until ``mbist_en`` and ``test_mode`` are both
 low, but it then restarts the test until ``mbist_en`` falls. ``mbist_en`` is
 an input on ``clk`` with the test ports' budget. The readies take the pin, so
-no request is accepted at an edge at which it is high, and the rest of the block
-takes it through one register. The ``func`` mode leaves it free, so its changes
-are timed into that register, the acceptance and the ready outputs. The
+no request is accepted at an edge at which it is high, and from the first such
+edge none until the core reset has finished, however briefly it stays high. The
+rest of the block takes it through one register. The ``func`` mode leaves it
+free, so its changes are timed into that register, the two ready flops, the
+acceptance and the ready outputs. The
 ``mbist`` timing mode times the engines at 1.0 GHz, with ``mbist_en`` at 1 and
 ``scan_en`` and ``test_mode`` at 0.
 

@@ -797,8 +797,10 @@ Memory test
 - ``wr_ready`` and ``rq_ready`` fall when ``mbist_en`` rises, and
   ``wr_addr_valid`` and ``rd_valid`` stay low while it is high.
 - ``mbist_en`` is an input on ``clk`` with 40% of the cycle. The readies take
-  the pin, so no transfer is accepted at the first edge at which it is high or
-  at any later edge while it stays high. The rest of the block takes it through
+  the pin, so no transfer is accepted at the first edge at which it is high,
+  and none at a later edge until a core reset has finished its
+  initialization (Sequences), however briefly it stays high. The rest of the
+  block takes it through
   one register, and ``STATUS[0]`` falls at the edge after the first edge at
   which ``mbist_en`` is high.
 - Each partition runs March C- on its 12 SRAMs in parallel. ``mbist_done``

@@ -645,10 +645,17 @@ Test
 - Each partition's MBIST engine runs March C- on its 12 SRAMs in parallel,
   through muxes in each bank in front of the SRAM pins, and reports done and
   fail. The top ANDs the eight done outputs and ORs the fail outputs.
-- Test control holds a flag that is set when the registered ``mbist_en``
-  rises while the core is out of reset and cleared by a core reset. While it is set the readies and
-  ``STATUS[0]`` stay low. Traffic therefore cannot resume over slot caches that
-  predate the test without a core reset.
+- The allocator's bank state holds a flag (``self_tested``, beside
+  ``init_done``) that is set at the edge after the first edge at which
+  ``mbist_en`` is high, where its register rises with the core out of reset,
+  and cleared by a core reset. While it is set ``init_done`` and
+  ``STATUS[0]`` stay low, and the two ready flops, which load from
+  ``init_done``, hold the readies low from the edge after. For the two edges
+  before, test control's ``ready_hold`` (the pin or its register) makes both
+  ready flops load 0, and the ready gate takes the pin itself. For any high
+  time of ``mbist_en`` the readies therefore stay low from its first high edge
+  until a core reset has finished its initialization, and traffic cannot
+  resume over slot caches that predate the test.
 
 The testbench cannot tell the following changes of the RTL from the design at
 its ports, and the mutant check keeps them as survivors:

@@ -64,6 +64,7 @@ module moab_pbuf
   // TEST CONTROL
   logic                  core_rst_n;
   logic                  core_mbist_en;
+  logic                  ready_hold;
   logic                  reg_domain_rst_n;
   logic [COLUMNS-1:0]    column_rst_n;
   logic                  buffer_ready;
@@ -80,6 +81,7 @@ module moab_pbuf
     .mbist_en         (mbist_en),
     .core_rst_n       (core_rst_n),
     .core_mbist_en    (core_mbist_en),
+    .ready_hold       (ready_hold),
     .reg_domain_rst_n (reg_domain_rst_n),
     .column_rst_n     (column_rst_n),
     .buffer_ready     (buffer_ready),
@@ -147,6 +149,7 @@ module moab_pbuf
     .rq_tag            (rq_tag),
     .window_ready      (window_ready),
     .init_done         (init_done),
+    .ready_hold        (ready_hold),
     .bank_idle         (bank_idle),
     .entry_issuable    (entry_issuable),
     .entry_bank_onehot (entry_bank_onehot),
@@ -188,6 +191,7 @@ module moab_pbuf
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .mbist_en          (core_mbist_en),
+    .ready_hold        (ready_hold),
     .head_accept       (write_accept),
     .head_queue        (head_queue),
     .head_length       (head_length),

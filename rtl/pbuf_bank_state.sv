@@ -6,6 +6,7 @@ module pbuf_bank_state
   input  logic                                      rst_n,
   input  logic                                      scan_en,
   input  logic                                      mbist_en,
+  input  logic                                      ready_hold,    // mbist_en's pin or register: no ready
 
   // write head
   input  logic                                      head_accept,   // a cell enters the write input
@@ -123,7 +124,7 @@ module pbuf_bank_state
       buffer_ready <= 1'b0;
     end else begin
       head_count   <= head_accept ? head_count_kept + 2'd1 : head_count_kept;
-      buffer_ready <= init_done & (head_accept ? head_count_kept != 2'd1 : head_count_kept != 2'd2);
+      buffer_ready <= init_done & ~ready_hold & (head_accept ? head_count_kept != 2'd1 : head_count_kept != 2'd2);
     end
   end
 

@@ -12,6 +12,7 @@ module pbuf_read_window
   output logic                                      window_ready,   // rq_ready before the gating
 
   input  logic                                      init_done,
+  input  logic                                      ready_hold,     // mbist_en's pin or register: no ready
   input  logic [BANK_CODES-1:0]                     bank_idle,
 
   output logic [WINDOW_DEPTH-1:0]                   entry_issuable,
@@ -154,7 +155,7 @@ module pbuf_read_window
     if (!rst_n) begin
       window_ready <= 1'b0;
     end else begin
-      window_ready <= accept ? init_done & ~window_full_next : init_done & ~(window_full_next & input_kept);
+      window_ready <= init_done & ~ready_hold & (accept ? ~window_full_next : ~(window_full_next & input_kept));
     end
   end
 

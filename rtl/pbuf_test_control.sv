@@ -11,6 +11,7 @@ module pbuf_test_control
 
   output logic                  core_rst_n,
   output logic                  core_mbist_en,
+  output logic                  ready_hold,
   output logic                  reg_domain_rst_n,
   output logic [COLUMNS-1:0]    column_rst_n,
 
@@ -47,6 +48,13 @@ module pbuf_test_control
     core_mbist_en <= mbist_en;
   end
 
+  // READY HOLD
+  // The allocator takes mbist_en through its register, and its self-test flag (INIT DONE in the bank state)
+  // reaches the ready flops through init_done, so it holds them low only from the second edge after the
+  // first edge at which mbist_en is high. The ready flops load 0 at every edge at which the pin or its
+  // register is high, which covers those two edges for any high time of mbist_en.
+  assign ready_hold = mbist_en | core_mbist_en;
+
   // PARTITION RESETS
   // One register per column junction, eastwards. Column c leaves reset c+1 cycles after the top.
   always_ff @(posedge clk) begin
@@ -59,7 +67,8 @@ module pbuf_test_control
   // READY GATING
   // The synchronizer output asserts with rst_n itself, so no transfer is accepted on the edge at which
   // the reset arrives. The readies take mbist_en from the pin, so they fall as soon as it rises, and the
-  // acceptance takes the same readies as the ports.
+  // acceptance takes the same readies as the ports. The ready hold goes into the ready flops, not into
+  // this gate.
   assign wr_ready = buffer_ready & core_rst_n & ~test_mode & ~mbist_en;
   assign rq_ready = window_ready & core_rst_n & ~test_mode & ~mbist_en;
 
