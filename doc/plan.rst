@@ -351,9 +351,11 @@ takes it through one register, which feeds the allocator and every partition's
 ``mbist_en``. The path from the pin through the ready gate to ``wr_ready`` and
 ``rq_ready`` has 70 ps (1.0 ns less the 400 ps input budget, the 500 ps output
 budget and 30 ps of setup uncertainty). Every port that switches has a buffer,
-so the path holds three: ``mbist_en``'s pin drives a buffer of the two ready
-gates' own beside its port buffer, and each ready output has its port buffer.
-All three are ``BUFx6f``, and the layout keeps the path as built. The resets' behaviour, minimum lengths and sequences are
+so the path holds three: ``mbist_en``'s pin drives a ``BUFx6f`` of the two
+ready gates' own beside its port buffer (a ``BUFx2``, which takes the rest of
+its loads), and each ready gate drives its output's ``BUFx6f`` port buffer
+alone. Where the acceptance takes a ready gate's output, a copy of the gate
+behind the port buffer drives it. The layout keeps the path as built. The resets' behaviour, minimum lengths and sequences are
 given in the interface specification, section Resets. Asynchronous paths (both
 resets) and the register crossing are bounded by ``set_max_delay`` of 1.0 ns
 with ``set_false_path -hold``.
