@@ -12,15 +12,16 @@ tree and arrival target). Each partition's ``clk`` pin is reached at L less the
 partition's insertion delay I_p, so that the partition's flops arrive at L as
 well. The port budgets count from the mean arrival that the constraints find
 when the block is timed with its partitions as views, which sees only the top's
-own registers: 515.8 ps at SS, 390.0 ps at TT and 319.0 ps at FF in run r8's
-sign-off, release 1.4.1 (516.5, 387.3 and 313.8 ps in run r7's, release 1.4,
-521.9, 393.0 and 320.0 ps in run r6's, release 1.3.1, and 506.2, 382.8 and
-313.6 ps in run r4's, release 1.2). The clock arrival script's L, the mean over
-every register of the block with the partitions' flops, is 515.5 ps at SS and
-319.9 ps at FF in run r8, 0.3 ps earlier and 0.9 ps later. In run r7 it lay 1.5
-and 2.9 ps later, since the partitions' flops arrived on average later than the
-top's own registers, and in run r4 the two lay within 1 ps. Both figures are
-given in the integration notes.
+own registers: 538.3 ps at SS, 407.4 ps at TT and 332.9 ps at FF in run r9's
+sign-off, release 1.4.2 (515.8, 390.0 and 319.0 ps in run r8's, release 1.4.1,
+516.5, 387.3 and 313.8 ps in run r7's, release 1.4, 521.9, 393.0 and 320.0 ps
+in run r6's, release 1.3.1, and 506.2, 382.8 and 313.6 ps in run r4's, release
+1.2). The clock arrival script's L, the mean over every register of the block
+with the partitions' flops, is 539.3 ps at SS and 334.6 ps at FF in run r9, 1.0
+and 1.7 ps later, since the partitions' flops arrive on average later than the
+top's own registers. In run r8 it lay 0.3 ps earlier and 0.9 ps later, in run
+r7 1.5 and 2.9 ps later, and in run r4 the two lay within 1 ps. Both figures
+are given in the integration notes.
 
 Release 1.3 kept the partition's tree (mean register arrival 206.6 ps at SS
 and 121.8 ps at FF, 206.6 and 121.6 ps in run r4), and its top repairs hold
@@ -29,17 +30,27 @@ estimate set L at 563.9 ps at SS, against 545.5 ps in run r4, and the
 extracted L moved by +16.0 ps at SS, +10.3 ps at TT and +6.4 ps at FF from
 release 1.2, an interface change.
 
+Release 1.4.2 keeps the partition's final database of release 1.4.1, and the
+top was laid out again. L rose because the tree builder built a deeper tree
+for the top on this placement, with paths of 9 to 18 buffers against 8 to 16
+in run r8 and 515 clock buffers against 476. The tree step's placement
+estimate set L at 580.9 ps at SS, against 553.6 ps in run r8, and the extracted
+L moved by +22.5 ps at SS, by +17.4 ps at TT and by +13.9 ps at FF from
+release 1.4.1. That of ``reg_clk`` moved by -2.2, -1.7 and -1.4 ps. This is an
+interface change that the chip's tree must follow. Why the builder built a
+deeper tree was not measured.
+
 
 Arrival target
 ==============
 
-The figures below come from run r8 (``make clock-arrival`` on the top's final
+The figures below come from run r9 (``make clock-arrival`` on the top's final
 netlist and sign-off parasitics, one session for each corner, with both levels'
 netlists and parasitics read flat). Arrivals are taken midway between early and
 late, with the 5 % derates of the constraints, in ``func`` mode. The typical
 corner was not measured. The tables of this section and the next are generated:
 ``make clock-notes-tables`` writes them with ``scripts/clock_notes_tables.py``
-from that script's output, and they were pasted here from run r8's.
+from that script's output, and they were pasted here from run r9's.
 
 .. list-table::
    :header-rows: 1
@@ -55,56 +66,56 @@ from that script's output, and they were pasted here from run r8's.
    * - top spine
      - ``clk``
      - SS
-     - 515.5
+     - 539.3
      - 2,431
-     - 501.0
-     - 529.4
-     - 14.4
+     - 522.2
+     - 549.7
+     - 17.1
    * - top port registers
      - ``clk``
      - SS
-     - 515.5
+     - 539.3
      - 884
-     - 505.3
-     - 526.9
-     - 11.4
+     - 530.2
+     - 552.2
+     - 12.9
    * - register port
      - ``reg_clk``
      - SS
-     - 69.1
+     - 66.9
      - 83
-     - 68.7
-     - 69.5
-     - 0.4
+     - 66.3
+     - 67.3
+     - 0.6
    * - top spine
      - ``clk``
      - FF
-     - 319.9
+     - 334.6
      - 2,431
-     - 308.4
-     - 328.8
-     - 11.5
+     - 324.3
+     - 339.2
+     - 10.3
    * - top port registers
      - ``clk``
      - FF
-     - 319.9
+     - 334.6
      - 884
-     - 311.6
-     - 326.7
-     - 8.3
+     - 329.5
+     - 339.5
+     - 5.1
    * - register port
      - ``reg_clk``
      - FF
-     - 39.2
+     - 37.8
      - 83
-     - 38.8
-     - 39.7
-     - 0.5
+     - 37.2
+     - 38.4
+     - 0.6
 
-The skew of ``clk`` over the top's spine registers is 28.4 ps at SS and 20.4 ps
-at FF. The 884 port registers of the top lie within 11.4 ps of the script's L,
+The skew of ``clk`` over the top's spine registers is 27.6 ps at SS and 14.9 ps
+at FF. The 884 port registers of the top lie within 12.9 ps of the script's L,
 against the specification's 30 ps. In the ``scan_shift`` mode the partitions'
-flops lie up to 25.7 ps from L at SS (``u_part_0``), which is the block's worst.
+flops lie up to 19.6 ps from L at SS (``u_part_1``), which is the block's worst.
 
 
 Partition clock pins
@@ -113,8 +124,8 @@ Partition clock pins
 The partition's insertion delay I_p is its mean register clock arrival behind
 its ``clk`` pin, which the partition's view session records with each view:
 206.6 ps at SS and 121.8 ps at FF. In the top, with the wire into the pin, the
-measured I_p is 206.8 to 209.0 ps at SS and 122.8 to 123.7 ps at FF in ``func``
-(up to 211.9 and 124.0 ps in ``scan_shift``). The pin target is L - I_p, with
+measured I_p is 208.5 to 209.4 ps at SS and 123.5 to 123.8 ps at FF in ``func``
+(up to 212.3 and 124.1 ps in ``scan_shift``). The pin target is L - I_p, with
 the script's L and each copy's measured I_p.
 
 .. list-table::
@@ -128,78 +139,80 @@ the script's L and each copy's measured I_p.
      - From its target (ps)
      - Flops at FF, worst from L (ps)
    * - ``u_part_0``
-     - 315.6
-     - +7.1
-     - 15.4
-     - 199.0
-     - +1.9
-     - 5.8
+     - 330.5
+     - +0.7
+     - 9.0
+     - 209.6
+     - -1.1
+     - 5.0
    * - ``u_part_1``
-     - 304.7
+     - 330.8
+     - +0.9
+     - 9.3
+     - 209.1
      - -1.7
-     - 9.7
-     - 192.2
-     - -3.9
-     - 7.8
+     - 5.6
    * - ``u_part_2``
-     - 298.0
-     - -10.6
-     - 18.5
-     - 197.1
-     - +0.0
-     - 4.0
+     - 326.5
+     - -4.3
+     - 12.2
+     - 211.6
+     - +0.5
+     - 4.4
    * - ``u_part_3``
-     - 310.5
-     - +1.9
-     - 10.3
-     - 205.1
-     - +8.0
-     - 11.9
-   * - ``u_part_4``
-     - 301.2
-     - -5.5
-     - 13.4
-     - 189.9
-     - -6.4
-     - 10.3
-   * - ``u_part_5``
-     - 311.5
-     - +3.5
-     - 11.9
-     - 197.0
-     - +0.2
-     - 4.1
-   * - ``u_part_6``
-     - 294.9
-     - -13.7
-     - 21.6
-     - 194.2
-     - -2.8
-     - 6.7
-   * - ``u_part_7``
-     - 305.4
-     - -3.2
-     - 11.2
-     - 200.3
+     - 325.8
+     - -5.0
+     - 12.9
+     - 214.3
      - +3.2
      - 7.1
+   * - ``u_part_4``
+     - 328.7
+     - -2.1
+     - 10.0
+     - 211.5
+     - +0.4
+     - 4.3
+   * - ``u_part_5``
+     - 327.2
+     - -3.6
+     - 11.5
+     - 209.1
+     - -2.0
+     - 5.9
+   * - ``u_part_6``
+     - 324.9
+     - -5.9
+     - 13.8
+     - 210.1
+     - -1.0
+     - 4.9
+   * - ``u_part_7``
+     - 329.5
+     - -0.4
+     - 8.3
+     - 214.4
+     - +3.6
+     - 7.5
 
-Every copy has its flops within 21.6 ps of L at SS and 11.9 ps at FF in
+Every copy has its flops within 13.8 ps of L at SS and 7.5 ps at FF in
 ``func``, against the 30 ps of the specification, and every pin lies within
-13.7 ps of its target. ``scripts/clock_arrival.tcl`` fails a layout in which a
+5.9 ps of its target. ``scripts/clock_arrival.tcl`` fails a layout in which a
 pin lies more than 15 ps from its target, the bound from which the partition
 takes its allowance for its context, or in which a copy that captures a lane
 is clocked more than 20 ps after the copy that launches it, the 20 ps that the
 partition's ``pt_out`` holds beyond what its ``pt_in`` counts on. An earlier
 whole rebuild in run r8, before the tree step aimed the pins ahead of their
 targets, failed in ``scan_shift`` at SS, with the pin of ``u_part_5`` 17.2 ps
-after its target and its latest flop 33.0 ps after L. In run r8 the largest lag
-of a capturing copy is 12.6 ps (``u_part_2`` to ``u_part_3`` at SS). The
-earliest pin is that of ``u_part_6`` at SS and that of ``u_part_4`` at FF. In
-run r7 it was that of ``u_part_7`` at SS and that of ``u_part_5`` at FF, and in
-runs r4 to r6 that of ``u_part_2`` at both corners. In run r8 the pins of
-``u_part_0``, ``u_part_3``, ``u_part_5`` and ``u_part_7`` take one delay buffer
-each and the other four none, where in runs r4 to r7 every pin took one. In run
+after its target and its latest flop 33.0 ps after L. In run r9 the largest lag
+of a capturing copy is 4.6 ps (``u_part_6`` to ``u_part_7`` at SS). The
+earliest pin is that of ``u_part_6`` at SS, and at FF the pins of ``u_part_1``
+and ``u_part_5`` arrive together at 209.1 ps. In run r8 it was that of
+``u_part_6`` at SS and that of ``u_part_4`` at FF, in run r7 that of
+``u_part_7`` at SS and that of ``u_part_5`` at FF, and in runs r4 to r6 that of
+``u_part_2`` at both corners. In run r9 every pin takes one delay buffer, as in
+runs r4 to r7. In run r8 the pins of ``u_part_0``, ``u_part_3``, ``u_part_5``
+and ``u_part_7`` took one each and the other four none. In run
 t03 the tree step gave ``u_part_5`` one, from placement estimates, and its pin
 landed 25.4 ps late (38.0 ps for its flops). A late capture takes hold margin
 from the spine into the partitions' input registers (review finding R12). The
@@ -230,17 +243,18 @@ How the trees are built
   differ by a few ps. It keeps the size that lands nearest the aim if that is
   nearer than the pin stands without it, and repeats until no buffer helps. The
   buffers are kept out of later repair.
-- In run r8 the estimate gave L as 553.6 ps at SS, so with I_p of 206.6 ps the
-  aim was 337.0 ps. The pins of ``u_part_0``, ``u_part_3``, ``u_part_5`` and
-  ``u_part_7`` took one buffer each and the other four none, which left the
-  pins 2.1 to 18.1 ps ahead of their target of 347.0 ps. After routing they
-  lay 2.1 to 16.4 ps later against their targets than this estimate. In run
-  t04 no pin took a buffer.
+- In run r9 the estimate gave L as 580.9 ps at SS, so with I_p of 206.6 ps the
+  aim was 364.3 ps. Every pin took one buffer, which left the pins 9.1 to
+  15.6 ps ahead of their target of 374.3 ps. After routing they lay 7.9 to
+  11.3 ps later against their targets than this estimate. In run r8 four pins
+  took one buffer and the other four none, and routing moved them 2.1 to
+  16.4 ps later. In run t04 no pin took a buffer.
 - The constraints are read again on the built tree, so that the port budgets
   count from the new L, and only then is timing repaired.
-- The extracted layout reads L 38.1 ps earlier than the placement estimates did
-  (515.5 against 553.6 ps at SS in run r8, 518.0 against 563.5 ps in run r7 and
-  506.5 against 545.5 ps in run r4) and the pins 24 to 36 ps earlier. At
+- The extracted layout reads L 41.6 ps earlier than the placement estimates did
+  (539.3 against 580.9 ps at SS in run r9, 515.5 against 553.6 ps in run r8,
+  518.0 against 563.5 ps in run r7 and 506.5 against 545.5 ps in run r4) and
+  the pins 32 to 36 ps earlier (24 to 36 ps in run r8). At
   global route the estimate reads every register's clock later still: 45 to
   65 ps later than extraction on run r4's layout (run t08), since it prices the
   tree's global routes on M4 and M5, where detailed routing lays the trunks on
@@ -258,9 +272,9 @@ sign-off mode leaves both free.
 Run
 ===
 
-The figures come from run r8, the clean rebuild of release 1.4.1, in which the
+The figures come from run r9, the clean rebuild of release 1.4.2, in which the
 top was laid out through the flow in ``flow/moab_pbuf`` with the partition's
-views and GDS of the same run. Sign-off reads +5.4 ps of setup (``mbist_en`` to
-``wr_ready``, ``func`` at SS) and +3.1 ps of hold on that layout. The tree
-step's estimates are from the layout log of run r8 (messages FLW-0913).
-Earlier runs' figures stand where a sentence names them.
+views and GDS of the same run. Sign-off reads +5.0 ps of setup (``mbist_en`` to
+``rq_ready`` and to ``wr_ready``, ``func`` at SS) and +3.4 ps of hold on that
+layout. The tree step's estimates are from the layout log of run r9 (messages
+FLW-0913). Earlier runs' figures stand where a sentence names them.

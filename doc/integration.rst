@@ -9,11 +9,13 @@ runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and takes its power only through
 its own bumps. Its ports and protocols are defined in the Moab-PBUF interface
 specification, and its floorplan and grid are derived in the Moab-PBUF design
 specification, sections Floorplan and Power grid. The figures below come from
-run r8, the clean rebuild of release 1.4.1, except where a section names
-another run. Release 1.4.1 makes ``mbist_en`` a ``clk`` input with the test
-ports' 40% budget (sections Port budgets and Memory test). Its top was laid out
-again, and the arrival target moved with it (section Clocks and arrival
-target).
+run r9, the clean rebuild of release 1.4.2, except where a section names
+another run. Release 1.4.2 holds ``wr_ready`` and ``rq_ready`` low from the
+first edge at which ``mbist_en`` is high until a core reset has finished, for
+any high time of the pin (section Memory test). Release 1.4.1 had made
+``mbist_en`` a ``clk`` input with the test ports' 40% budget (section Port
+budgets). The top was laid out again for release 1.4.2, and the arrival target
+moved with it (section Clocks and arrival target).
 
 
 Outline
@@ -75,22 +77,22 @@ specification, section Clock tree and arrival target). ``reg_clk`` has its own.
 ===========  ======  ===========  ==============================
 Clock        Corner  Target (ps)  Clock arrival script (ps)
 ===========  ======  ===========  ==============================
-``clk``      SS      515.8        515.5
-``clk``      TT      390.0        not measured
-``clk``      FF      319.0        319.9
-``reg_clk``  SS      69.1         69.1
-``reg_clk``  TT      50.0         not measured
-``reg_clk``  FF      39.2         39.2
+``clk``      SS      538.3        539.3
+``clk``      TT      407.4        not measured
+``clk``      FF      332.9        334.6
+``reg_clk``  SS      66.8         66.9
+``reg_clk``  TT      48.4         not measured
+``reg_clk``  FF      37.8         37.8
 ===========  ======  ===========  ==============================
 
 The target column is the mean register clock arrival that the sign-off of run
-r8 (release 1.4.1) measured in each corner over the top's own registers, the
+r9 (release 1.4.2) measured in each corner over the top's own registers, the
 same in all three modes, and every port delay counts from it. The last column
 is the clock arrival script of the same run, the mean over every register of
-the block with the partitions' flops, at SS and FF only. It lies 0.3 ps earlier
-at SS and 0.9 ps later at FF. Every register of the block lies within 25.7 ps
-of the script's figure at SS and 21.2 ps at FF in every mode, and the top's 884
-port registers of ``func`` within 11.4 ps and 8.3 ps (Moab-PBUF top clock
+the block with the partitions' flops, at SS and FF only. It lies 1.0 ps later
+at SS and 1.7 ps later at FF. Every register of the block lies within 19.6 ps
+of the script's figure at SS and 16.9 ps at FF in every mode, and the top's 884
+port registers of ``func`` within 12.9 ps and 5.1 ps (Moab-PBUF top clock
 notes, section Arrival target).
 
 Release 1.3 changed these figures, an interface change. Release 1.3 gave 522.1,
@@ -100,10 +102,15 @@ that of release 1.2, and the top's tree came out longer in release 1.3, so L
 rose by 16.0, 10.3 and 6.4 ps, and ``reg_clk``'s by 3.2, 1.8 and 1.2 ps.
 Release 1.3.1 moved L by 0.2 ps at most (521.9, 393.0 and 320.0 ps, run r6).
 Release 1.4 moved it by -5.4, -5.7 and -6.2 ps (516.5, 387.3 and 313.8 ps, run
-r7), and ``reg_clk``'s by -3.1, -1.9 and -1.4 ps. Release 1.4.1 moves L by
--0.7 ps at SS, +2.7 ps at TT and +5.2 ps at FF, and ``reg_clk``'s by +2.6, +1.7
-and +1.4 ps (run r8), an interface change. The chip's tree must balance the
-neighbours' registers to the new L, and the standalone constraints of
+r7), and ``reg_clk``'s by -3.1, -1.9 and -1.4 ps. Release 1.4.1 moved L by
+-0.7 ps at SS, +2.7 ps at TT and +5.2 ps at FF (515.8, 390.0 and 319.0 ps, run
+r8), and ``reg_clk``'s by +2.6, +1.7 and +1.4 ps.
+Release 1.4.2 moves L by +22.5 ps at SS, +17.4 ps at TT and +13.9 ps at FF, and
+``reg_clk``'s by -2.2, -1.7 and -1.4 ps (run r9), an interface change. The
+partition is that of release 1.4.1, and L rose because the tree builder built a
+deeper tree for the top on the new placement, with paths of 9 to 18 buffers
+against 8 to 16 and 515 clock buffers against 476. The chip's tree must balance
+the neighbours' registers to the new L, and the standalone constraints of
 ``make handoff`` carry it.
 
 Each port delay counts from a reference clock edge that reaches the neighbour's
@@ -157,13 +164,17 @@ assertion of each reset is bounded to 1.0 ns from the pin to its synchronizer,
 with no hold check. ``mbist_en`` also reaches ``wr_ready`` and ``rq_ready``
 through the ready gate in the same cycle. That path has 70 ps from pin to pin,
 which is what remains of the 1.0 ns cycle after the 400 ps input budget, the
-500 ps output budget and 30 ps of setup uncertainty. Each of its three ports has
-a ``BUFx6f`` buffer on the path. The test inputs are constant by case analysis
-in the modes that do not use them. At the sign-off of run r8 the block met
-every budget over every mode and corner with a worst setup slack of +5.4 ps,
-which is this path from ``mbist_en`` to ``wr_ready`` (``func``, SS), and a
-worst hold slack of +3.1 ps. Flat timing of both levels gives the same +5.4 ps
-and +3.1 ps.
+500 ps output budget and 30 ps of setup uncertainty. The pin drives a ``BUFx6f``
+reserved for the two ready gates, and each gate drives only the ``BUFx6f`` port
+buffer of its output, which makes three buffers on the path as before. The port
+buffer of ``mbist_en`` is a ``BUFx2`` off the path, and it carries the pin's
+other loads, among them a copy of ``rq_ready``'s gate that drives the
+acceptance. The test inputs are constant by case analysis in the modes that do
+not use them. At the sign-off of run r9 the block met every budget over every
+mode and corner with a worst setup slack of +5.0 ps, which is this path from
+``mbist_en`` to ``rq_ready`` and to ``wr_ready`` (``func``, SS), and a worst
+hold slack of +3.4 ps. Flat timing of both levels gives the same +5.0 ps
+and +3.4 ps.
 
 
 Resets
@@ -235,7 +246,7 @@ Scan
 The block has 36 mux-D chains, which chip test control connects to its scan
 channels. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it, and all 72
 pins are in the west band. The lengths come from the chain tables of both final
-netlists of run r8, whose shift and capture simulation passed with every flop
+netlists of run r9, whose shift and capture simulation passed with every flop
 checked.
 
 ================  =================================  =======  =====  =======
@@ -304,7 +315,7 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The power below is the sign-off of
-run r8 (release 1.4.1) in ``func`` mode over the testbench's workload window
+run r9 (release 1.4.2) in ``func`` mode over the testbench's workload window
 (6,000 ns of a write and a read in each cycle, with random data and every lane
 bit toggling), at TT with the TT parasitics and a 0.70 V supply. The workload
 is taken as the peak, and the IR limit applies at 1.25 times it.
@@ -312,11 +323,11 @@ is taken as the peak, and the IR limit applies at 1.25 times it.
 =====  =============  ============  =============  ============
 Rail   Workload (mW)  Current (mA)  At 1.25x (mW)  Current (mA)
 =====  =============  ============  =============  ============
-VDD    586.1          837           732.6          1,047
-VSS    586.1          837           732.6          1,047
+VDD    586.5          838           733.1          1,047
+VSS    586.5          838           733.1          1,047
 =====  =============  ============  =============  ============
 
-Of the 586.1 mW, the top's own cells take 25.3 mW and each partition copy 70.1
+Of the 586.5 mW, the top's own cells take 25.7 mW and each partition copy 70.1
 mW, of which 58.9 mW is its SRAMs'. The static drop at the workload's power is
 10.7 mV (1.52%) on VDD and 9.7 mV (1.38%) on VSS in the top, from the bumps to
 the partitions' feed points, and 2.8 mV (0.40%) on each rail inside a
@@ -324,20 +335,20 @@ partition. Drop in the package is not part of these figures.
 
 The table gives each placement's drop at 1.25 times peak, which is 1.25 times
 the sum of the top's drop at that copy and the partition's own drop. It comes
-from run r8, and the limit is 3% of 0.70 V on each rail.
+from run r9, and the limit is 3% of 0.70 V on each rail.
 
 ============  ==========  ==========  ==========  ==========
 Copy          VDD top     VDD at      VSS top     VSS at
               (mV)        1.25x (%)   (mV)        1.25x (%)
 ============  ==========  ==========  ==========  ==========
-``u_part_0``  10.214      2.328       6.452       1.651
-``u_part_1``  7.558       1.854       9.036       2.113
-``u_part_2``  10.208      2.327       6.444       1.650
-``u_part_3``  7.554       1.853       9.016       2.109
-``u_part_4``  10.664      2.408       7.023       1.753
-``u_part_5``  7.963       1.926       9.660       2.224
-``u_part_6``  10.660      2.408       7.015       1.752
-``u_part_7``  7.954       1.924       9.563       2.207
+``u_part_0``  10.216      2.328       6.453       1.652
+``u_part_1``  7.561       1.854       9.039       2.113
+``u_part_2``  10.212      2.328       6.445       1.650
+``u_part_3``  7.554       1.853       9.015       2.109
+``u_part_4``  10.666      2.409       7.023       1.753
+``u_part_5``  7.960       1.926       9.657       2.224
+``u_part_6``  10.656      2.407       7.013       1.752
+``u_part_7``  7.953       1.924       9.562       2.207
 ============  ==========  ==========  ==========  ==========
 
 The partition's own drop is 2.823 mV on VDD and 2.796 mV on VSS in every copy.
@@ -433,18 +444,18 @@ and sign-off parasitics, read flat.
 =================  ===============  ===============  ===============  ===============
 Class              Partition SS     Partition FF     Top SS           Top FF
 =================  ===============  ===============  ===============  ===============
-clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / +0.01
-address            0.00 / +0.53     0.00 / +0.24     0.00 / +1.58     0.00 / +0.72
-request            -0.01 / +0.01    -0.01 / 0.00     -0.01 / +2.42    -0.01 / +1.26
-read data          0.00 / +0.56     0.00 / +0.24     0.00 / +1.56     0.00 / +0.77
-lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.62    -0.01 / +0.79
-register port                                        0.00 / +0.24     -0.01 / +0.18
-scan and test      0.00 / +0.51     0.00 / +0.23     -0.01 / +1.75    -0.01 / +1.07
+clock pin          0.00 / 0.00      0.00 / 0.00      0.00 / 0.00      0.00 / 0.00
+address            0.00 / +0.53     0.00 / +0.24     0.00 / +1.56     0.00 / +0.77
+request            -0.01 / +0.01    -0.01 / 0.00     -0.01 / +1.83    -0.01 / +1.05
+read data          0.00 / +0.56     0.00 / +0.24     0.00 / +1.61     0.00 / +0.80
+lanes              -0.01 / +0.61    -0.01 / +0.27    -0.01 / +1.64    -0.01 / +0.81
+register port                                        0.00 / +0.24     -0.01 / +0.17
+scan and test      0.00 / +0.51     0.00 / +0.23     -0.01 / +1.77    -0.01 / +1.13
 =================  ===============  ===============  ===============  ===============
 
 Each entry gives the worst optimistic and the worst pessimistic arc of the
 class in ps, model less flat timing, from ``make timing-model-check`` on the
-hand-off of run r8. Every arc of both models lies within 2.42 ps of flat
+hand-off of run r9. Every arc of both models lies within 1.83 ps of flat
 timing. The top's model and its check time every gate input as switching
 alone, as sign-off does. In run r5 the model writer had joined two inputs of
 one gate that ``wr_valid`` reaches, and wrote that hold arc 5.10 ps above flat
@@ -457,14 +468,14 @@ or a positive one on an early delay arc, is optimistic.
   Each input's buffer stands at its pin, so the view gives every input 0.6 to
   1.4 fF and no wire behind it. ``make view-timing-check`` holds the top's
   timing through the views to flat timing at every input of all eight copies:
-  in run r8 they agree within 0.6 ps in every mode at SS and FF.
+  in run r9 they agree within 0.7 ps in every mode at SS and FF.
 - Inside the block, each lane runs from one copy's ``pt_out`` into the next
   copy's ``pt_in`` with no cell between. The partition's constraints budget the
   pair: ``pt_out`` holds a minimum output delay of -20 ps, so it keeps 20 ps of
   hold for the next copy, and ``pt_in`` counts on the specification's 0 ps. The
   top's layout must clock a capturing copy no more than 20 ps after the
-  launching one, which ``scripts/clock_arrival.tcl`` checks (12.6 ps at most in
-  run r8, ``u_part_2`` to ``u_part_3`` at SS). The partition's standalone SDC
+  launching one, which ``scripts/clock_arrival.tcl`` checks (4.6 ps at most in
+  run r9, ``u_part_6`` to ``u_part_7`` at SS). The partition's standalone SDC
   carries both budgets.
 
 
@@ -479,14 +490,18 @@ The SRAMs have typical views only, so the following figures are estimates:
   typical view.
 - SRAM power. It is 58.9 mW of each partition's 70.1 mW (34.1 mW from the
   typical view and 24.8 mW from the sign-off allowance of 2.5 mW for each
-  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 586.1 mW, so the
+  256x64 and 1.2 mW for each 128x64), or 471 mW of the block's 586.5 mW, so the
   block's power and every IR drop above are estimates too.
 
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r8:
+The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN in run r9:
 
-- drc fails rule M4.W.3 with 9,115 markers (8,503 in run r7 and 9,307 in run
-  r6), each on the M4 enclosure of a grid via that lands on an SRAM power pin
-  inside a partition copy. The check draws a black box's pins only at the
-  level that places it, and the partition's own run, which draws them, passes.
-  The block is therefore not signed off.
+- drc fails rule M4.W.3 with 8,425 markers (9,115 in run r8, 8,503 in run r7
+  and 9,307 in run r6), each on the M4 enclosure of a grid via that lands on an
+  SRAM power pin inside a partition copy. The check draws a black box's pins
+  only at the level that places it, and the partition's own run, which draws
+  them, passes. The block is therefore not signed off.
 - The partition fills 41.5% of its outline against the target of 47%.
+
+Under ``signoff run --release`` in run r9 the partition gives SIGNOFF PASS
+(29 checks, record 19 of 19) and the top SIGNOFF FAIL on that drc row alone
+(29 checks passed, record 20 of 20).

@@ -2,6 +2,85 @@
 Moab-PBUF release notes
 =========================
 
+Release 1.4.2
+=============
+
+Release 1.4.2 mends the memory test once more. In release 1.4.1 the readies
+fell as ``mbist_en`` rose, but if it fell again within two edges they rose for
+one or two edges and took requests before any core reset, since the
+allocator's self-test flag reaches the ready flops only at the second edge
+after the first edge at which ``mbist_en`` is high. Its commit is the one that
+adds this section, and run r9 rebuilt it from a clean checkout of aaf21cd. The
+partition's RTL and final database are those of release 1.3. The record is
+``runs/r9_release.rst``.
+
+Changes
+-------
+
+- Both ready flops (``buffer_ready`` and ``window_ready``) load 0 at every edge
+  at which ``mbist_en`` or its register is high. The ready gate is unchanged.
+- The layout's feedthrough hook removes any buffer that timing-driven
+  placement put on ``mbist_en``'s net, gives the port buffer of ``mbist_en``
+  a ``BUFx2`` off the path, and drives ``rq_ready``'s acceptance from a copy
+  of the ready gate behind that buffer, so that each ready gate drives its
+  port buffer alone. The path takes 65 ps of its 70.
+- The testbench's ``mbist`` run raises ``mbist_en`` for one cycle and then for
+  two with both requests offered until 30 cycles after it falls. It fails on
+  release 1.4.1's RTL and passes on this one.
+
+Interface change
+----------------
+
+- The readies stay low from the first edge at which ``mbist_en`` is high until
+  a core reset has finished its initialization, however briefly it is high,
+  as the interface specification's Sequences already required.
+- The top's clock tree came out deeper (path depth 9 to 18 against 8 to 16).
+  L is 538.3 ps at SS, 407.4 ps at TT and 332.9 ps at FF (``reg_clk`` 66.8,
+  48.4 and 37.8 ps), against release 1.4.1's 515.8, 390.0 and 319.0 ps. The
+  standalone constraints of ``make handoff`` carry it.
+- The ports, the other budgets, the outlines and pins of both levels and the
+  scan chains are unchanged.
+
+Status
+------
+
+- ``pbuf_partition``: SIGNOFF PASS in the clean rebuild (run r9), and also
+  under ``signoff run --release`` (29 checks, record 19 of 19).
+- ``moab_pbuf``: SIGNOFF OPEN in the clean rebuild, on drc alone: rule M4.W.3
+  marks 8,425 via enclosures on the SRAM power pins inside the partition
+  copies, the listed 'tool:' item, and ``make nested-pin-markers`` places all
+  of them on such pins. Every other check passes. Under ``signoff run
+  --release``, run after the rebuild in its checkout, it gives SIGNOFF FAIL on
+  that drc row alone, with the same 8,425 markers, 29 checks passed and the
+  record 20 of 20 (``runs/r9_release.rst``, section Top release run).
+- Hold buffers: 580 in each partition copy and 3,078 at the top (aim 2,000
+  missed), 7,718 in the block.
+- Sign-off: setup +5.0 ps and hold +3.4 ps at the top, +125.9 ps and +8.1 ps
+  at the partition. The top's worst setup path is ``mbist_en`` to
+  ``rq_ready``, 65 ps of its 70. Flat timing +5.0 and +3.4 ps in every mode
+  at SS and FF.
+- Both timing models lie within 1.83 ps of flat timing at SS and FF, and
+  ``make handoff`` passes. The model check compares no combinational arc.
+- Open: partition utilization is 41.5% against 47%. The drift of hold slack
+  from global route to sign-off was not measured on this layout.
+
+Release 1.4.1 against 1.4.2:
+
+===============================================  ==============  ==============
+Figure                                           1.4.1 (run r8)  1.4.2 (run r9)
+===============================================  ==============  ==============
+hold buffers, top                                2,537           3,078
+hold buffers, block                              7,177           7,718
+block standard-cell area (um2)                   19,594.7        19,641.0
+block power at the workload (mW)                 586.1           586.5
+cells placed, all levels                         132,428         132,992
+top setup and hold, sign-off (ps)                +5.4, +3.1      +5.0, +3.4
+flat setup at SS and hold at FF (ps)             +5.4, +3.1      +5.0, +3.4
+arrival target L at SS, TT and FF (ps)           515.8, 390.0,   538.3, 407.4,
+                                                 319.0           332.9
+timing models, largest difference (ps)           2.42            1.83
+===============================================  ==============  ==============
+
 Release 1.4.1
 =============
 

@@ -261,3 +261,17 @@ router's estimate in tracks. Area is standard-cell area without macros.
      - 9,115 M4.W.3 markers on SRAM pins
      - 4,584.3 (top), 1,876.3 (partition)
      - :doc:`r8_release`
+   * - r9
+     - both
+     - the ready flops hold the readies low through a short self-test (d87cb9f): the bench's new ``mbist`` step
+       fails on release 1.4.1's RTL and passes; the feedthrough hook rebuilds ``mbist_en``'s buffering after
+       placement (aaf21cd); clean rebuild with --record (release 1.4.2): partition SIGNOFF PASS (also
+       --release), its final database r5's; top SIGNOFF OPEN (drc, tool row), under --release SIGNOFF FAIL on that row alone; make handoff
+       passes
+     - +5.0 (sign-off, top, the 70 ps feedthrough); partition +125.9
+     - 0
+     - +3.4 (sign-off, top); partition +8.1; flat +3.4
+     - n/a
+     - 8,425 M4.W.3 markers on SRAM pins
+     - 4,630.6 (top), 1,876.3 (partition)
+     - :doc:`r9_release`

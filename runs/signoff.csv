@@ -4,19 +4,19 @@ moab_pbuf,bench_idle_read_latency,13
 moab_pbuf,bench_window_end_ns,8395
 moab_pbuf,bench_window_start_ns,2395
 moab_pbuf,bench_write_read_pct,100
-moab_pbuf,cell_area_um2,4584.33
+moab_pbuf,cell_area_um2,4630.56
 moab_pbuf,core_area_um2,292381
 moab_pbuf,die_area_um2,292381
-moab_pbuf,excepted_endpoints,1784
+moab_pbuf,excepted_endpoints,1782
 moab_pbuf,exceptions,11
-moab_pbuf,hold_slack_ns,0.00308
+moab_pbuf,hold_slack_ns,0.003375
 moab_pbuf,max_delays_ns,1
 moab_pbuf,period_ns,1
-moab_pbuf,power_mw,586.061
-moab_pbuf,setup_slack_ns,0.00539
-moab_pbuf,synth_cells,18397
-moab_pbuf,timed_endpoints,63957
-moab_pbuf,wire_length_um,908811
+moab_pbuf,power_mw,586.47
+moab_pbuf,setup_slack_ns,0.004967
+moab_pbuf,synth_cells,18524
+moab_pbuf,timed_endpoints,63954
+moab_pbuf,wire_length_um,908216
 pbuf_partition,bench_cycles,9078
 pbuf_partition,bench_idle_read_latency,13
 pbuf_partition,bench_window_end_ns,8395
